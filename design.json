@@ -1,0 +1,31 @@
+{
+  "top": "pollock_pfe",
+  "files": [],
+  "inc": [],
+  "clocks": [
+    {"port": "pclk", "period_ns": 0.853333, "target_ns": 0.853333},
+    {"port": "lclk", "period_ns": 1.28, "target_ns": 1.28},
+    {"port": "rclk", "period_ns": 10.0, "target_ns": 10.0},
+    {"port": "tclk", "period_ns": null, "target_ns": 10.0}
+  ],
+  "reset": {"port": "prst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "lrst_n", "active": "low", "sync": false},
+    {"port": "rrst_n", "active": "low", "sync": false}
+  ],
+  "bench": {
+    "top": "pollock_pfe_tb",
+    "files": ["tb/pollock_pfe_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/pfe_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_pclk_per_beat", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,344 @@
+Pollock-PFE specification
+=========================
+
+Pollock-PFE is the payload prefilter of one 100GbE port of a packet-capture
+ASIC. It hashes the 16 four-byte n-grams that end in each 16-byte payload
+beat, looks each hash up as one bit of a 256-Kbit table held in 16 SRAM
+banks, and writes a 64-bit resume point for every beat with a hit into a
+512-entry candidate queue. The queue drains over a credited link to the
+filter-VM cluster, whose bytecode threads resume at those offsets. The block
+is hardened once, flat, in ASAP7 (``pollock_pfe``) and placed four times on
+the capture card's ASIC.
+
+:doc:`interface` defines the ports, the registers and every outcome that is
+seen at them. This document gives the implementation that meets it.
+
+Units and pipeline
+------------------
+
+Beats cross from ``lclk`` to ``pclk`` through an asynchronous FIFO. The
+``pclk`` pipeline below counts cycles from the edge that loads the FIFO's
+read-data register, without bank conflicts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Unit
+     - Work
+   * - 1
+     - beat reader
+     - FIFO read-data register; packet state, byte offset, lane mask,
+       enable at start of packet, closing candidates
+   * - 2
+     - hash
+     - 16 n-grams from the beat and the last three bytes of the previous
+       beat, H3 hash with the 18 seed registers
+   * - 3
+     - issue
+     - compare the 16 addresses, keep the first lane of each distinct
+       address, take the next reorder slot, write the request store and set
+       the bank request bitmaps
+   * - 4
+     - bank pick
+     - each bank picks its oldest slot's lowest pending lane, clears the
+       bit and registers the grant
+   * - 5
+     - grant to SRAM
+     - the registered grant selects the row from the request store and
+       drives the bank's address pins
+   * - 6
+     - bank read
+     - bit select by the 6-bit bit index, hit register beside the bank
+   * - 7
+     - return
+     - hit, slot and lane back to the reorder buffer
+   * - 8
+     - retire
+     - the oldest slot retires once all its lookups are back, one beat a
+       cycle; duplicate lanes copy the hit of their first lane
+   * - 9
+     - candidate builder
+     - forms the candidate word of a beat with a hit, or a closing candidate
+   * - 10
+     - queue read stage
+     - the word from the queue SRAMs, the write buffer or the bypass
+   * - 11
+     - hand-off
+     - output register to the port
+
+The conflict-free latency from the FIFO read to the port is 11 cycles, which
+leaves 7 of the 18-cycle budget of the filter-VM cluster's staging buffer.
+Any stage added to the table above spends part of that budget and must be
+entered here. A stage between issue and retire also lengthens the slot loop
+below.
+
+Unit boundaries
+---------------
+
+The top ``pollock_pfe`` connects the units below. Every signal is on
+``pclk`` unless it is named with the ingress, and each is driven from a
+register unless the table says otherwise. The 48-bit beat descriptor
+(``*_meta``) holds the flow tag in bits 23:0, the byte offset in bits 39:24
+and the candidate flags in bits 47:40, laid out as in the candidate word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Meaning
+   * - ``read_valid``, ``read_data``, ``read_previous``, ``read_lane_mask``,
+       ``read_meta``
+     - beat reader, hash
+     - a beat of an accepted packet or a closing candidate (lane mask zero,
+       loss or truncated flag set); ``read_previous`` holds bytes 13 to 15
+       of the previous beat of the packet, byte 15 in bits 23:16
+   * - ``hashed_valid``, ``hashed_address``, ``hashed_lane_mask``,
+       ``hashed_meta``
+     - hash, conflict window
+     - the same beat one cycle later, with lane ``i``'s table address in
+       ``hashed_address[18*i +: 18]``
+   * - ``slots_free``
+     - conflict window, beat reader
+     - free reorder slots; issue always accepts a beat, so the reader keeps
+       the beats between its read and issue below this count
+   * - ``beat_issued``
+     - conflict window, beat reader
+     - a beat took a slot in this cycle
+   * - ``retire_valid``, ``retire_hits``, ``retire_meta``, ``retire_ready``
+     - conflict window, candidate builder
+     - a beat retires in a cycle with both ``retire_valid`` and
+       ``retire_ready`` high; ``retire_hits`` is the final hit mask, with
+       duplicates filled in and masked lanes zero; ``retire_ready`` comes
+       from a register
+   * - ``table_request``, ``table_write``, ``table_address``,
+       ``table_wdata``, ``table_done``, ``probe_bit``
+     - register file, conflict window
+     - a table write (``table_write`` high) or probe, held until
+       ``table_done`` pulses; ``probe_bit`` is valid with ``table_done``
+   * - ``access_valid``, ``access_write``, ``access_address``,
+       ``access_wdata``, ``access_done``, ``access_rdata``
+     - register bridge, register file
+     - one access, held until ``access_done`` pulses with its read data
+   * - ``enable``, ``hash_seed``, ``credit_limit``
+     - register file, units
+     - ``CONTROL.ENABLE``, the 18 seeds (seed ``k`` in bits ``32*k +: 32``)
+       and ``HANDOFF_CREDITS``
+   * - ``count_*``
+     - units, register file
+     - counter events of the cycle; ``count_lookups`` and ``count_dropped``
+       are amounts to add
+   * - ``accepting``, ``packet_open``, ``reader_busy``, ``window_empty``,
+       ``output_empty``
+     - units, register file
+     - the fields of ``STATUS``
+
+SRAMs, clock gates, clock multiplexers and synchronizers are instantiated
+only through their wrappers (``sram_256x64``, ``clock_gate``,
+``clock_mux``, ``sync_2ff``, ``reset_sync``), so that the flow can find
+them by module and the testbench never depends on a kit cell.
+
+Hash and table
+--------------
+
+Each offset's n-gram is hashed by 18 parity trees of 32 inputs, one for each
+address bit, each masked by its ``HASH_SEED`` register. The hash stage holds
+16 x 18 trees, which is most of the block's logic. The address splits into
+bank ``A[17:14]``, row ``A[13:6]`` and bit ``A[5:0]``. Each bank is one
+``fakeram_256x64`` with its bit-select multiplexer and hit register beside
+it.
+
+Conflict window
+---------------
+
+The reorder buffer has ``REORDER_DEPTH + L`` slots. L is the number of
+cycles from issue to the first cycle in which the slot can be reused, 6 in
+the table above (cycles 3 to 8). ``REORDER_DEPTH`` (W) is a parameter of the
+top, accepted from 2 to 8. The L slots cover the loop at one beat a cycle,
+so that a lookup can trail its beat by W beats on top of it.
+
+Each bank keeps a bitmap of (slot, lane) requests, which is its request
+queue. The crossbar is the set of 16 grant multiplexers that read the shared
+request store of slots x 16 lanes x 14 bits (row and bit). The pick loop
+(bitmap, pick, bitmap update) and the grant-to-address path are single-cycle
+by requirement, because each grant sets the next cycle's queue state. They
+are placed in the crossbar region, with the grant registers along the path
+to their bank.
+
+Slots are taken and retired in order. The beat reader reads the FIFO only
+while the free slot count exceeds the beats that it has read and that have
+not reached issue, so that issue never stalls a beat in flight.
+
+A table write or probe from the register file is held in a pending register
+for its bank. It takes the bank's next pick cycle ahead of every lookup,
+and its completion is returned to the register file.
+
+Candidate queue and hand-off
+----------------------------
+
+The queue holds 512 candidates in two ``fakeram_256x64`` interleaved by entry
+parity. A write that meets a read on the same SRAM waits in a two-entry write
+buffer, which the read side also serves, so order is kept. Every word, from
+an SRAM, the write buffer or the bypass, passes the queue read stage ahead
+of the output register. The bypass is taken only when nothing is stored,
+buffered or being read. When the queue is full, retirement stops, then
+issue, then the FIFO fills and beats are lost and counted at the ingress.
+
+The hand-off sends one word a cycle while the count of words sent and not
+yet credited is below ``HANDOFF_CREDITS``.
+
+Register port
+-------------
+
+The ``rclk`` side of the bridge loads address, write enable and data into an
+``rclk`` holding register when it accepts a request, and carries the request
+to ``pclk`` by a level handshake through two-flop synchronizers. The
+``pclk`` side reads only the holding register, which is stable while its
+request is high. All registers, counters and table access live in ``pclk``,
+so reads are coherent.
+
+``rrst_n`` drops the request at once, and no new request is accepted until
+the synchronized acknowledge has fallen, so an abandoned write takes effect
+once or not at all. The ``pclk`` reset is synchronized into ``rclk``. An
+access in flight when ``pclk`` is reset is acknowledged, and no access is
+started while the core is in reset. The ``pclk`` side acts only on a request
+that it has seen low since its own reset, so a request that was in flight at
+the reset cannot be taken again as new.
+
+Resets
+------
+
+Every reset pin enters a three-flop reset synchronizer on its own clock, and
+the block's flip-flops take a synchronous reset from it, because ASAP7 scan
+flip-flops have no asynchronous reset. In ``test_mode`` the synchronizer
+outputs are held deasserted so that scan controls every flip-flop.
+
+The FIFO pointers are zeroed by a handshake so that both sides agree. The
+``pclk`` side decides. While its own reset is asserted, it samples the
+``lclk`` side's synchronized reset state. If both are in reset, it zeroes
+its read pointer, raises a zero request to ``lclk`` and holds the read side
+in a flush state that reads nothing. The ``lclk`` side zeroes its write
+pointer when it sees the request, in or out of reset, and answers with an
+acknowledge one cycle later. The read side leaves the flush state when the
+acknowledge has risen and fallen again. An ``lclk`` side that zeroes its
+pointer while out of reset discards beats up to the next start of packet,
+which it marks truncated. A one-sided reset keeps both pointers.
+
+The drop counter at ``lclk`` is a 16-bit Gray count that only the joint
+reset clears. The ``pclk`` side keeps the synchronized value that it last
+saw, and adds each new difference to ``BEATS_DROPPED``. ``prst_n`` clears
+the total, and the first synchronized value after the reset becomes the
+reference.
+
+Clocks, modes and test
+----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Sinks
+     - Structure
+   * - ``lclk``
+     - 1.280 ns
+     - ingress and FIFO write side
+     - west pin, ``lclk`` OCC beside it
+   * - ``pclk``
+     - 0.853333 ns
+     - the core and all 18 SRAMs
+     - south pin below the inner corner of the L, ``pclk`` OCC beside it,
+       tree to both legs
+   * - ``rclk``
+     - 10 ns
+     - ``rclk`` side of the register bridge
+     - south pin, scan clock multiplexer to ``tclk``
+   * - ``tclk``
+     - 10 ns
+     - every flip-flop in shift mode
+     - south pin, into both OCCs and the ``rclk`` multiplexer
+
+Each OCC holds a synchronizer of ``scan_en`` on its functional clock, a
+pulse counter, an integrated clock gate and a clock multiplexer to ``tclk``.
+The multiplexer select is retimed so that it changes only while both of its
+clock inputs are low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - OCC output
+   * - ``func``
+     - 0
+     - 0
+     - functional clock
+   * - ``shift``
+     - 1
+     - 1
+     - ``tclk``
+   * - ``capture``
+     - 1
+     - 0
+     - two functional pulses of the OCC chosen by ``test_capture_sel``; the
+       other OCC holds its clock low
+
+In capture, the chosen OCC waits for ``scan_en`` to pass its synchronizer
+and a further delay before the launch pulse, so that ``scan_en`` has reached
+every flip-flop. The constraints of the capture mode bound ``scan_en`` to
+every flip-flop by that delay.
+
+Scan uses eight chains balanced to an eighth of the flip-flops, each within
+one clock tree. The ``rclk`` flip-flops join a chain through a lockup latch,
+as does any other chain that must cross trees. No chain ends on a
+synchronizer's first stage.
+
+Floorplan
+---------
+
+The outline is a rectangle with its northeast corner notched by 40% of the
+width and 35% of the height for the filter-VM cluster's SRAMs. Data flows
+from the west edge to the crossbar in the body of the L and out at the
+notch. The table banks stand in face-to-face pairs along the north edge of
+the north leg (banks 0 to 7) and the east edge of the east leg (banks 8 to
+15), with their pin edges facing channels that open toward the crossbar.
+The two queue SRAMs and the hand-off sit at the inner corner of the notch,
+and the register bridge and OCCs near the south edge.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Measured by
+   * - setup at SS, hold at SS and FF, every mode, 5% OCV, 3% setup
+       uncertainty, 8 ps hold uncertainty
+     - slack
+     - ``signoff``
+   * - one beat per 1.5 ``pclk`` cycles, no loss, on random payload
+     - ``bench_pclk_per_beat``, ``bench_dropped_beats``
+     - testbench workload run
+   * - latency of 18 ``pclk`` cycles from the FIFO read
+     - cycles
+     - project script
+   * - skew within ``lclk`` and within ``pclk`` of 80 ps, insertion delay of
+       350 ps from the pin through the OCC
+     - ps
+     - project script, final layout, every corner
+   * - starting utilization 48% over the L-shaped core
+     - %
+     - project script
+   * - SLVT at most 32% of cells
+     - %
+     - project script, final netlist
+   * - static IR drop at most 3% per rail, 1.5 mW per SRAM
+     - ``ir_drop_pct``
+     - ``signoff``
+   * - two pulses per capture, pulse width 45% of the period
+     - count, slack
+     - project OCC simulation, ``signoff`` pulse width
