@@ -1,0 +1,154 @@
+// Beat reader
+
+module beat_reader (
+    input  logic         pclk,
+    input  logic         prst,
+    input  logic         enable,
+    input  logic [4:0]   slots_free,
+    input  logic         beat_issued,
+
+    input  logic         fifo_ready,
+    input  logic [159:0] fifo_entry,
+    output logic         fifo_read,
+
+    output logic         read_valid,
+    output logic [127:0] read_data,
+    output logic [23:0]  read_previous,
+    output logic [15:0]  read_lane_mask,
+    output logic [47:0]  read_meta,
+
+    output logic         count_beat,
+    output logic         count_packet,
+    output logic         count_stall,
+    output logic         accepting,
+    output logic         packet_open,
+    output logic         reader_busy
+);
+
+    // Split the entry
+    logic [127:0] entry_data;
+    logic [23:0]  entry_flow;
+    logic [3:0]   entry_empty;
+    logic         entry_sop;
+    logic         entry_eop;
+    logic         entry_loss;
+    logic         entry_truncated;
+
+    assign entry_data      = fifo_entry[127:0];
+    assign entry_flow      = fifo_entry[151:128];
+    assign entry_empty     = fifo_entry[155:152];
+    assign entry_sop       = fifo_entry[156];
+    assign entry_eop       = fifo_entry[157];
+    assign entry_loss      = fifo_entry[158];
+    assign entry_truncated = fifo_entry[159];
+
+    // Keep the beats between read and issue below the free slots
+    logic [4:0] in_flight;
+    logic       room;
+
+    assign room        = slots_free > in_flight;
+    assign reader_busy = |in_flight;
+
+    // Decide what the head entry does. A start with a gap mark while a
+    // packet is open stays in the FIFO for one cycle, while the closing
+    // candidate goes out in its place.
+    logic active;
+    logic closing;
+    logic start;
+    logic accept_start;
+    logic continue_beat;
+    logic emit_beat;
+    logic emit;
+
+    assign active        = fifo_ready & room & ~prst;
+    assign closing       = active & entry_sop & (entry_loss | entry_truncated) & packet_open;
+    assign fifo_read     = active & ~closing;
+    assign start         = fifo_read & entry_sop;
+    assign accept_start  = start & enable;
+    assign continue_beat = fifo_read & ~entry_sop & packet_open;
+    assign emit_beat     = accept_start | continue_beat;
+    assign emit          = emit_beat | closing;
+
+    // Packet state
+    logic [23:0] packet_flow;
+    logic [11:0] beat_index;
+
+    always_ff @(posedge pclk) begin
+        if (prst) begin
+            packet_open <= 1'b0;
+        end else if (closing) begin
+            packet_open <= 1'b0;
+        end else if (start) begin
+            packet_open <= enable & ~entry_eop;
+        end else if (continue_beat & entry_eop) begin
+            packet_open <= 1'b0;
+        end
+    end
+
+    always_ff @(posedge pclk) begin
+        if (prst) begin
+            accepting <= 1'b0;
+        end else if (start) begin
+            accepting <= enable;
+        end
+    end
+
+    always_ff @(posedge pclk) begin
+        if (accept_start) begin
+            packet_flow <= entry_flow;
+            beat_index  <= 12'd1;
+        end else if (continue_beat) begin
+            beat_index  <= beat_index + 12'd1;
+        end
+    end
+
+    // Beat data and the last three bytes of the beat before it
+    always_ff @(posedge pclk) begin
+        if (fifo_read) begin
+            read_data     <= entry_data;
+            read_previous <= read_data[127:104];
+        end
+    end
+
+    // Lane mask and descriptor
+    logic [15:0] end_mask;
+
+    assign end_mask = entry_eop ? 16'hffff >> entry_empty : 16'hffff;
+
+    always_ff @(posedge pclk) begin
+        if (closing) begin
+            read_lane_mask <= '0;
+            read_meta      <= {4'b0, entry_truncated, entry_loss, 2'b0, beat_index, 4'b0, packet_flow};
+        end else if (entry_sop) begin
+            read_lane_mask <= end_mask & 16'hfff8;
+            read_meta      <= {6'b0, entry_eop, 1'b1, 16'd0, entry_flow};
+        end else begin
+            read_lane_mask <= end_mask;
+            read_meta      <= {6'b0, entry_eop, 1'b0, beat_index, 4'b0, packet_flow};
+        end
+    end
+
+    always_ff @(posedge pclk) begin
+        if (prst) begin
+            read_valid <= 1'b0;
+            in_flight  <= '0;
+        end else begin
+            read_valid <= emit;
+            in_flight  <= in_flight + 5'(emit) - 5'(beat_issued);
+        end
+    end
+
+    // Counter events
+    always_ff @(posedge pclk) begin
+        if (prst) begin
+            count_beat   <= 1'b0;
+            count_packet <= 1'b0;
+            count_stall  <= 1'b0;
+        end else begin
+            count_beat   <= emit_beat;
+            count_packet <= accept_start;
+            count_stall  <= fifo_ready & ~room;
+        end
+    end
+
+endmodule
