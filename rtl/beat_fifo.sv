@@ -5,6 +5,7 @@ module beat_fifo #(
 ) (
     input  logic         lclk,
     input  logic         lrst,
+    input  logic         test_enable,
     input  logic         write,
     input  logic [159:0] write_entry,
     output logic         full,
@@ -98,8 +99,7 @@ module beat_fifo #(
         end
     end
 
-    // Storage, one clock gate per entry. The test enable is tied low
-    // because beat_input has no test port.
+    // Storage, one clock gate per entry
     logic [159:0] storage [DEPTH];
 
     for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
@@ -109,7 +109,7 @@ module beat_fifo #(
         clock_gate u_clock_gate (
             .clk         (lclk),
             .enable      (write && write_binary[INDEX_BITS-1:0] == INDEX_BITS'(entry)),
-            .test_enable (1'b0),
+            .test_enable (test_enable),
             .gated_clk   (entry_clock)
         );
 

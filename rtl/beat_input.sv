@@ -5,6 +5,7 @@ module beat_input #(
 ) (
     input  logic         lclk,
     input  logic         lrst,
+    input  logic         test_enable,
     input  logic         in_valid,
     input  logic         in_sop,
     input  logic         in_eop,
@@ -63,6 +64,7 @@ module beat_input #(
     ) u_beat_fifo (
         .lclk        (lclk),
         .lrst        (lrst),
+        .test_enable (test_enable),
         .write       (fifo_write),
         .write_entry (write_entry),
         .full        (fifo_full),

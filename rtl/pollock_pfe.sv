@@ -65,6 +65,11 @@ module pollock_pfe #(
         .clk_out(rclk_core)
     );
 
+    // Clock gates pass every edge while scan shifts
+    logic scan_enable;
+
+    assign scan_enable = test_mode & scan_en;
+
     // Reset synchronizers
     logic lrst;
     logic prst;
@@ -185,6 +190,7 @@ module pollock_pfe #(
     beat_input u_beat_input (
         .lclk           (lclk_core),
         .lrst           (lrst),
+        .test_enable    (scan_enable),
         .in_valid       (in_valid),
         .in_sop         (in_sop),
         .in_eop         (in_eop),
