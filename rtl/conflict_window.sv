@@ -5,6 +5,7 @@ module conflict_window #(
 ) (
     input  logic         pclk,
     input  logic         prst,
+    input  logic         test_enable,
     input  logic         hashed_valid,
     input  logic [287:0] hashed_address,
     input  logic [15:0]  hashed_lane_mask,
@@ -72,6 +73,7 @@ module conflict_window #(
         .SLOTS (SLOTS)
     ) u_request_store (
         .pclk             (pclk),
+        .test_enable      (test_enable),
         .issue_select     (issue_select),
         .hashed_address   (hashed_address),
         .hashed_lane_mask (hashed_lane_mask),

@@ -4,6 +4,7 @@ module request_store #(
     parameter int SLOTS = 10
 ) (
     input  logic                 pclk,
+    input  logic                 test_enable,
     input  logic [SLOTS-1:0]     issue_select,
     input  logic [287:0]         hashed_address,
     input  logic [15:0]          hashed_lane_mask,
@@ -15,8 +16,7 @@ module request_store #(
     output logic [SLOTS*49-1:0]  slot_leader
 );
 
-    // Each slot is written only at its issue, so its registers sit behind a clock gate.
-    // The test enable is tied low because the unit has no test port.
+    // Gate each slot's clock, since it is written only at issue
     for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot
         logic                slot_clock;
         logic [15:0][13:0]   entries;
@@ -27,7 +27,7 @@ module request_store #(
         clock_gate u_clock_gate (
             .clk         (pclk),
             .enable      (issue_select[slot]),
-            .test_enable (1'b0),
+            .test_enable (test_enable),
             .gated_clk   (slot_clock)
         );
 
