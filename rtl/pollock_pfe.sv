@@ -248,6 +248,7 @@ module pollock_pfe #(
     ) u_conflict_window (
         .pclk             (pclk_core),
         .prst             (prst),
+        .test_enable      (scan_enable),
         .hashed_valid     (hashed_valid),
         .hashed_address   (hashed_address),
         .hashed_lane_mask (hashed_lane_mask),
