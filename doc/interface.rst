@@ -260,7 +260,8 @@ An access is a four-phase handshake on ``rclk``. The controller raises
 four until it sees ``reg_ack`` high. The block raises ``reg_ack`` once the
 access has been performed in the core, with ``reg_rdata`` valid for a read,
 and holds it until ``reg_req`` is low. The controller must not raise
-``reg_req`` again until ``reg_ack`` is low. An access takes about eight
+``reg_req`` again until ``reg_ack`` is low. The controller is reset with
+``rrst_n`` and holds ``reg_req`` low while it is asserted. An access takes about eight
 ``rclk`` cycles.
 
 Addresses are byte addresses of 32-bit registers. ``reg_addr[1:0]`` is
@@ -516,6 +517,7 @@ pulses of its functional clock, and every other flip-flop holds.
 The tester must keep ``tclk`` low from the last shift edge until ``scan_en``
 rises again, and must keep it low for at least 20 ns after ``scan_en`` rises,
 so that both clock controllers have switched back to ``tclk`` before the
-first shift edge. ``scan_en`` must reach every flip-flop within the capture
+first shift edge. ``scan_en`` falls only while ``tclk`` is low, and stays low
+for at least 20 ns in each capture, which covers the two ``lclk`` pulses. ``scan_en`` must reach every flip-flop within the capture
 launch delay of :doc:`plan`, which the constraints of the capture mode
 bound.

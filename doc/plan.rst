@@ -287,8 +287,30 @@ clock inputs are low.
 
 In capture, the chosen OCC waits for ``scan_en`` to pass its synchronizer
 and a further delay before the launch pulse, so that ``scan_en`` has reached
-every flip-flop. The constraints of the capture mode bound ``scan_en`` to
-every flip-flop by that delay.
+every flip-flop. The launch pulse is the sixth functional edge after
+``scan_en`` falls, and the capture pulse follows one period later. The
+constraints of the capture mode bound ``scan_en`` to every flip-flop by four
+periods, which leaves one period of margin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - OCC
+     - Launch after ``scan_en`` falls
+     - ``scan_en`` bound in capture
+     - Switch to ``tclk`` after ``scan_en`` rises
+   * - ``lclk``
+     - at least 6.40 ns
+     - 5.12 ns
+     - at most 3.84 ns
+   * - ``pclk``
+     - at least 4.27 ns
+     - 3.41 ns
+     - at most 2.56 ns
+
+The OCC's own flip-flops run on the functional clock ahead of the gate and
+are left out of the scan chains. ``test_mode`` forces the functional path
+whatever they hold.
 
 Scan uses eight chains balanced to an eighth of the flip-flops, each within
 one clock tree. The ``rclk`` flip-flops join a chain through a lockup latch,

@@ -1,0 +1,161 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each row gives a case that failed on the plan,
+its severity, the fix that the specification now carries, and the run or
+test that covers it. Rows D1 to D6 are cases found in a second review of the
+plan, and rows P1 onwards are faults found during the work.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A beat of zero padding hashes every offset to address 0, so all 16
+       lookups queue on bank 0 for 16 cycles, against one beat every 1.5
+       cycles. A 1500-byte packet of a 4-byte pattern loses most of its
+       beats.
+     - high
+     - Issue keeps one lookup for each distinct address in a beat, and
+       duplicate lanes copy the first lane's hit at retire. Payload with a
+       short period can still overload one bank; it loses beats with the
+       loss counted and marked, and the throughput target is stated for
+       random payload.
+     - bench ``test=duplicates``; queueing study, periodic payload
+   * - R2
+     - The queue holds one candidate X whose read is issued in cycle n. The
+       queue counts as empty in cycle n+1, and candidate Y takes the bypass
+       on the same edge as X, so one is lost or they swap.
+     - high
+     - Every word passes the queue read stage, and the bypass is taken only
+       when nothing is stored, buffered or being read.
+     - bench ``test=queue``
+   * - R3
+     - The FIFO entry has no room for a loss count. After a drop, later
+       beats of the packet get offsets that are too early, n-grams join
+       bytes of distant beats, and a drop across an end and a start merges
+       two packets.
+     - high
+     - After a loss the ingress discards up to the next start and marks it.
+       The core closes the open packet with a closing candidate. Lost beats
+       are counted in a Gray-coded counter read through a synchronizer.
+     - bench ``test=duplicates``, ``test=queue``
+   * - R4
+     - ``HANDOFF_CREDITS`` loaded only at reset holds its reset value, so a
+       receiver with a 4-word buffer overflows. ``prst_n`` alone reloads 8
+       credits while the receiver still holds 8 words.
+     - high
+     - The link sends while the uncredited count is below
+       ``HANDOFF_CREDITS``, which is written only while disabled.
+       ``prst_n`` is also the link reset, and the receiver is reset with it.
+     - bench ``test=queue``, ``test=resets``
+   * - R5
+     - Both FIFO pointers are at 5. ``lrst_n`` alone zeroes the write
+       pointer, and the read side sees 27 entries and reads stale beats.
+     - high
+     - Pointers are zeroed only by the joint reset. A one-sided reset keeps
+       both, and the side that leaves reset discards up to the next start.
+     - bench ``test=resets``
+   * - R6
+     - The core samples ``reg_addr`` and ``reg_wdata`` from the pins about
+       two ``rclk`` cycles after the request, so ``rrst_n`` in that window
+       gives a torn write to a torn address.
+     - high
+     - The bridge loads an ``rclk`` holding register at launch, and the core
+       reads only that. ``rrst_n`` drops the request, and no new request is
+       accepted until the acknowledge has fallen.
+     - bench ``test=resets``, ``test=reset_sweep``
+   * - R7
+     - The SRAM pins lie on its 42 um edge. Four face-to-face pairs with
+       10 um channels need 174 um, more than the north leg of a 260 um
+       outline, and pins in R0 face away from the crossbar.
+     - high
+     - A first outline of about 300 x 200 um shaped by the macro rows.
+       North-leg pairs are MX and R180. The east leg holds a 2 x 2 block of
+       pairs with a 20 um shared channel.
+     - floorplan check in CI
+   * - R8
+     - The crossbar and the ``pclk`` flip-flops were undercounted. The
+       recount is about 68,000 cells at ``REORDER_DEPTH`` 4, which no longer
+       fits 48% of the first outline.
+     - medium
+     - The first synthesis sets ``REORDER_DEPTH`` to come nearest 50,000
+       cells, and the outline follows from that count.
+     - synthesis records in runs/
+   * - R9
+     - Insertion delay through the OCC to the farthest bank is about 345 ps
+       on a 260 um outline and 365 to 385 ps on 300 um, against 350 ps.
+     - medium
+     - Budget of 60, 180 and 110 ps for OCC, trunk and leaves, SLVT allowed
+       in the OCCs and the tree, trunk on M5 and above with a non-default
+       rule, ``pclk`` pin below the inner corner.
+     - clock tree script (not run yet)
+   * - R10
+     - The slot count W + 6 ignores transport registers in the
+       issue-to-retire loop. At W = 2 one added stage drops beats.
+     - medium
+     - Slots are W + L, with L from the latency table, and the queueing
+       study sets the FIFO depth at W = 2 with the final L.
+     - queueing study; bench ``test=workload``
+   * - D1
+     - Software has written the table address and the low data half, and
+       the write of the high half is in the bridge when ``prst_n`` alone is
+       asserted. The core clears its state, the ``rclk`` request stays high,
+       and after the reset the core takes it as new and writes a torn word
+       to bank 0, row 0. Dropping it instead hangs the controller.
+     - high
+     - The core's reset is synchronized into ``rclk``. An access in flight
+       is acknowledged and takes effect once or not at all, none starts
+       while the core is in reset, and the core acts only on a request
+       that it has seen low since its reset.
+     - bench ``test=resets``, ``test=reset_sweep``
+   * - D2
+     - Software loads the table while disabled and enables in the middle
+       of a packet. Whether disable stalls or discards, and where the byte
+       count starts, was left open, so a candidate could carry offset 0
+       for byte 640.
+     - medium
+     - ``ENABLE`` is sampled at each start. A disabled block reads and
+       discards whole packets without counting them, and a packet accepted
+       at its start is processed to its end.
+     - bench ``test=enable``
+   * - D3
+     - ``lrst_n`` and ``prst_n`` overlap for 1 ns. ``pclk`` sees both and
+       zeroes its pointer, ``lclk`` sees none and keeps its pointer at 5, so
+       five stale entries are read as new beats.
+     - high
+     - The pointers are zeroed by a handshake that the ``pclk`` side starts,
+       so both are zeroed or neither.
+     - bench ``test=enable`` (overlap case)
+   * - D4
+     - One gap bit cannot tell a FIFO loss from an ``lrst_n`` truncation, so
+       one cause is always reported wrongly.
+     - medium
+     - The FIFO entry carries two marks (160 bits), and the closing
+       candidate carries the loss flag, the truncated flag or both.
+     - bench ``test=duplicates``, ``test=resets``
+   * - D5
+     - Nothing separates ``scan_en`` edges from the launch pulse or the
+       first shift edge. The ``lclk`` OCC can miss the first shift edge, and
+       the ``pclk`` OCC can launch while slow flip-flops still select scan
+       data.
+     - medium
+     - The tester keeps ``tclk`` low for 20 ns after ``scan_en`` rises, the
+       OCC waits a stated launch delay after ``scan_en`` falls, and the
+       capture constraints bound ``scan_en`` to every flip-flop by it.
+     - OCC simulation at the tester limits; capture-mode constraints
+   * - D6
+     - After ``prst_n`` alone the ``lclk`` drop counter still holds 100 and
+       the register reads 100 again. After ``lrst_n`` alone the counter jumps
+       to 0, and a total built from differences gains a false count.
+     - medium
+     - The ``lclk`` counter is cleared only by the joint reset. The core
+       adds differences from its last synchronized value, and ``prst_n``
+       clears the total and reloads the reference.
+     - bench ``test=resets``
