@@ -71,13 +71,27 @@
   "bench": {
     "top": "pollock_pfe_tb",
     "files": [
+      "tb/pfe_tb_pkg.sv",
+      "tb/pfe_ingress_driver.sv",
+      "tb/pfe_handoff_receiver.sv",
+      "tb/pfe_register_master.sv",
       "tb/pollock_pfe_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
-    "seconds": 40,
+    "seconds": 20,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=latency +seed=2",
+      "+test=edges +seed=3",
+      "+test=loss +seed=4",
+      "+test=registers +seed=5",
+      "+test=queue +seed=6",
+      "+test=resets +seed=7",
+      "+test=sweep +seed=8"
     ]
   },
   "spec": "doc/plan.rst",

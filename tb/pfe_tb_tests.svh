@@ -1,0 +1,896 @@
+// Pollock-PFE testbench sequences
+
+    // Print the ingress backlog while a long sequence runs
+    task automatic report_progress(string what);
+        while (u_ingress.backlog() > 0) begin
+            #2000.0;
+            note($sformatf("%s: %0d beats sampled, %0d queued, %0d words checked", what, beats_sampled,
+                           u_ingress.backlog(), board.matched_words));
+        end
+    endtask
+
+    task automatic wait_sampled(int count);
+        int target;
+        target = beats_sampled + count;
+        while (beats_sampled < target)
+            @(posedge lclk);
+    endtask
+
+    task automatic check_register_model(string what);
+        expect_register(REG_ID, ID_VALUE, what);
+        expect_register(REG_CONTROL, {31'b0, enable_model}, what);
+        expect_register(REG_HANDOFF_CREDITS, 32'(credit_limit), what);
+        expect_register(REG_TABLE_ADDR, 32'(table_address_model), what);
+        expect_register(REG_TABLE_DATA_LO, table_low_model, what);
+        expect_register(REG_TABLE_DATA_HI, table_high_model, what);
+        expect_register(REG_PROBE, {31'b0, probe_model}, what);
+        for (int k = 0; k < 18; k++)
+            expect_register(REG_HASH_SEED + 16'(4 * k), seeds[k], what);
+    endtask
+
+    // Sustained random payload at line rate
+    task automatic test_workload();
+        int beats;
+        int first;
+        realtime start;
+        realtime stop;
+        real sum_x;
+        real sum_y;
+        real sum_xx;
+        real sum_xy;
+        real points;
+        real slope;
+        int low_sequence;
+        int high_sequence;
+        logic [31:0] dropped;
+        note("workload: random bank and bit seeds, rows 0 and 255 of every bank");
+        set_up(8'hFF, 1'b0, 50);
+        u_receiver.delay = 1;
+        loss_window = 1'b1;
+        collecting = 1'b1;
+
+        // Queue back-to-back packets, one long enough to wrap the byte offset
+        beats = push_traffic(1500, 48, 0, 0, 0);
+        push_packet(4150, 0, 0);
+        beats += 4150;
+        beats += push_traffic(900, 48, 0, 0, 0);
+        note($sformatf("workload: %0d beats queued at line rate", beats));
+        report_progress("workload");
+        settle("workload");
+        loss_window = 1'b0;
+        collecting = 1'b0;
+
+        // Fit launch cycle against beat number over 1,600 periods of 3 pclk cycles
+        first = -1;
+        foreach (collected_sequence[i])
+            if (first < 0 && collected_sequence[i] >= 600)
+                first = i;
+        if (first < 0)
+            bench_fail("workload: no candidate after beat 600");
+        start = collected_time[first];
+        stop = start + 4800.0 * pclk_period;
+        sum_x = 0.0;
+        sum_y = 0.0;
+        sum_xx = 0.0;
+        sum_xy = 0.0;
+        points = 0.0;
+        low_sequence = collected_sequence[first];
+        high_sequence = low_sequence;
+        for (int i = first; i < collected_sequence.size() && collected_time[i] < stop - 0.001; i++) begin
+            real x;
+            real y;
+            x = real'(collected_sequence[i] - low_sequence);
+            y = (collected_time[i] - start) / pclk_period;
+            sum_x += x;
+            sum_y += y;
+            sum_xx += x * x;
+            sum_xy += x * y;
+            points += 1.0;
+            high_sequence = collected_sequence[i];
+        end
+        if (high_sequence - low_sequence < 3000)
+            bench_fail($sformatf("workload: only %0d beats in the measured window", high_sequence - low_sequence));
+        slope = (points * sum_xy - sum_x * sum_y) / (points * sum_xx - sum_x * sum_x);
+        note($sformatf("workload: %0d candidates of beats %0d to %0d launched in 4800 pclk cycles",
+                       int'(points), low_sequence, high_sequence));
+
+        u_registers.read(REG_BEATS_DROPPED, dropped);
+        $display("FIGURE pclk_per_beat %0.3f", slope);
+        $display("FIGURE dropped_beats %0d", dropped);
+        check_counters("workload");
+        if (dropped != 0)
+            bench_fail($sformatf("workload: %0d beats lost on random payload", dropped));
+    endtask
+
+    // Conflict-free traffic and the pin-to-pin latency bound
+    task automatic test_latency();
+        int beats;
+        note("latency: one bank per offset from the low nibble of byte i, credits free");
+        set_up(8'hFF, 1'b1, 50);
+        u_receiver.delay = 1;
+        check_latency = 1'b1;
+        beats = push_traffic(900, 12, 3, 0, 10);
+        note($sformatf("latency: %0d beats queued", beats));
+        settle("latency");
+        check_latency = 1'b0;
+        note($sformatf("latency: %0d candidates checked, longest %0d pclk cycles from the sampling edge",
+                       latency_checked, latency_worst));
+        if (latency_checked < 500)
+            bench_fail($sformatf("latency: only %0d candidates measured", latency_checked));
+        check_counters("latency");
+    endtask
+
+    // Packet edges, beats out of protocol, STATUS, ENABLE in mid-packet
+    task automatic test_edges();
+        logic [23:0] flow;
+        note("edges: table rows 0 of every bank");
+        set_up(8'h00, 1'b0, 50);
+        u_receiver.delay = 2;
+
+        // One-beat packets with every empty count
+        for (int round = 0; round < 2; round++)
+            for (int empty = 0; empty < 16; empty++) begin
+                u_ingress.push(1'b1, 1'b1, 4'(empty), new_flow(), random.beat_data());
+                u_ingress.push_idle(random.below(3));
+            end
+
+        // End beats with every empty count, n-grams across the beat boundary
+        for (int empty = 0; empty < 16; empty++) begin
+            int beats;
+            flow = new_flow();
+            beats = random.between(2, 3);
+            for (int j = 0; j < beats; j++)
+                u_ingress.push(j == 0, j == beats - 1, (j == beats - 1) ? 4'(empty) : 4'(random.word()),
+                               (j == 0) ? flow : 24'(random.word()), random.beat_data());
+        end
+        void'(push_traffic(200, 4, 0, 0, 0));
+        void'(push_traffic(200, 10, 0, 40, 20));
+        note("edges: packet shapes queued");
+        settle("edges, packet shapes");
+        check_counters("edges, packet shapes");
+
+        // Beats out of protocol
+        u_ingress.push(1'b0, 1'b0, 4'h0, new_flow(), random.beat_data());
+        u_ingress.push(1'b0, 1'b1, 4'h3, new_flow(), random.beat_data());
+        flow = new_flow();
+        u_ingress.push(1'b1, 1'b0, 4'h0, flow, random.beat_data());
+        u_ingress.push(1'b0, 1'b0, 4'h0, flow, random.beat_data());
+        u_ingress.push(1'b0, 1'b0, 4'h0, flow, random.beat_data());
+        push_packet(3, 0, 0);
+        u_ingress.push(1'b0, 1'b0, 4'h0, new_flow(), random.beat_data());
+        u_ingress.push_idle(2);
+        u_ingress.push(1'b0, 1'b1, 4'h0, new_flow(), random.beat_data());
+        push_packet(2, 0, 0);
+        settle("edges, beats out of protocol");
+        check_counters("edges, beats out of protocol");
+
+        // STATUS while a packet is open
+        expect_status(32'h3, "edges, enabled and idle");
+        flow = new_flow();
+        u_ingress.push(1'b1, 1'b0, 4'h0, flow, random.beat_data());
+        u_ingress.drain();
+        #300.0;
+        expect_status(32'h5, "edges, a packet open");
+        u_ingress.push(1'b0, 1'b1, 4'h2, 24'(random.word()), random.beat_data());
+        settle("edges, packet closed");
+        expect_status(32'h3, "edges, packet closed");
+
+        // ENABLE cleared in mid-packet
+        push_packet(300, 0, 0);
+        wait_sampled(40);
+        set_enable(1'b0);
+        void'(push_traffic(60, 8, 0, 0, 0));
+        note("edges: disabled in mid-packet");
+        settle("edges, disabled in mid-packet");
+        check_counters("edges, disabled in mid-packet");
+        expect_status(32'h2, "edges, disabled");
+
+        // ENABLE set in mid-packet
+        push_packet(300, 0, 0);
+        wait_sampled(40);
+        set_enable(1'b1);
+        void'(push_traffic(100, 10, 0, 0, 0));
+        note("edges: enabled in mid-packet");
+        settle("edges, enabled in mid-packet");
+        check_counters("edges, enabled in mid-packet");
+        expect_status(32'h3, "edges, enabled again");
+    endtask
+
+    // Merged lookups and periodic payload that loses beats
+    task automatic test_loss();
+        logic [17:0][31:0] values;
+        logic [63:0] plan [4096];
+        bit planned [4096];
+        logic [17:0] even_address;
+        logic [17:0] odd_address;
+        logic [17:0] forced [4];
+        int closings_before;
+        logic [31:0] dropped;
+        note("loss: table rows 0 of every bank");
+        for (int w = 0; w < 4096; w++) begin
+            plan[w] = '0;
+            planned[w] = 1'b0;
+        end
+        values = choose_seeds(8'h00, 1'b0);
+
+        // Find a byte pair whose two n-grams fall in one bank at two addresses
+        do begin
+            logic [7:0] x;
+            logic [7:0] y;
+            x = 8'(random.word());
+            y = 8'(random.word());
+            period_pair = {y, x};
+            even_address = table_address({x, y, x, y}, values);
+            odd_address = table_address({y, x, y, x}, values);
+        end while (even_address[17:14] != odd_address[17:14] || even_address == odd_address);
+        note($sformatf("loss: period-2 payload %04h looks up %05h and %05h in bank %0d",
+                       period_pair, even_address, odd_address, even_address[17:14]));
+
+        write_seeds(values);
+        plan_table(8'h00, 50, plan, planned);
+        forced[0] = even_address;
+        forced[1] = odd_address;
+        forced[2] = table_address(32'h0, values);
+        forced[3] = table_address(32'hABAB_ABAB, values);
+        foreach (forced[f])
+            plan[forced[f][17:6]][forced[f][5:0]] = 1'b1;
+        load_table(plan, planned);
+        set_enable(1'b1);
+        u_receiver.delay = 1;
+
+        // Zero padding and runs of one byte cost one lookup a beat
+        push_packet(200, 1, 0);
+        push_packet(200, 2, 0);
+        void'(push_traffic(400, 20, 5, 0, 0));
+        note("loss: merged lookups queued at line rate");
+        settle("loss, merged lookups");
+        check_counters("loss, merged lookups");
+
+        // Two lookups a beat on one bank lose beats
+        loss_window = 1'b1;
+        closings_before = board.closings;
+        push_packet(400, 4, 0);
+        void'(push_traffic(150, 20, 0, 0, 0));
+        u_ingress.push_idle(80);
+        void'(push_traffic(40, 10, 0, 0, 0));
+        note("loss: periodic payload queued at line rate");
+        settle("loss, periodic payload");
+        loss_window = 1'b0;
+        u_registers.read(REG_BEATS_DROPPED, dropped);
+        note($sformatf("loss: %0d beats dropped, %0d closing candidates", dropped, board.closings - closings_before));
+        if (dropped == 0 || board.closings == closings_before)
+            bench_fail("loss: periodic payload on one bank lost no beat or gave no closing candidate");
+        check_counters("loss, periodic payload");
+        expect_status(32'h3, "loss, after the loss");
+    endtask
+
+    // Register kinds, address decode, table writes and probes during traffic
+    task automatic test_registers();
+        logic [31:0] value;
+        logic [15:0] unmapped [$];
+        logic [17:0][31:0] values;
+        int used [$];
+        note("registers: reset values");
+        expect_register(REG_ID, ID_VALUE, "ID");
+        expect_register(REG_STATUS, 32'h2, "STATUS after reset");
+        check_register_model("reset values");
+        for (int c = 0; c < COUNTERS; c++)
+            expect_register(counter_address(c), 32'h0, $sformatf("%s after reset", counter_name(c)));
+
+        // Read and write registers
+        note("registers: read and write");
+        value = random.word() & 32'hFFFF_FFFE;
+        u_registers.write(REG_CONTROL, value);
+        expect_register(REG_CONTROL, 32'h0, "CONTROL written with bit 0 clear");
+        value = random.word();
+        if (value[7:0] == 0)
+            value[0] = 1'b1;
+        u_registers.write(REG_HANDOFF_CREDITS, value);
+        credit_limit = int'(value[7:0]);
+        u_receiver.limit = credit_limit;
+        value = random.word();
+        u_registers.write(REG_TABLE_ADDR, value);
+        table_address_model = value[17:0];
+        u_registers.write(REG_TABLE_DATA_LO, random.word());
+        u_registers.write(REG_TABLE_DATA_LO, value ^ 32'h5A5A_F00F);
+        table_low_model = value ^ 32'h5A5A_F00F;
+        for (int k = 0; k < 18; k++)
+            values[k] = random.word();
+        write_seeds(values);
+        check_register_model("read and write");
+        u_registers.write(REG_TABLE_DATA_HI, ~value);
+        table_high_model = ~value;
+        table_word[table_address_model[17:6]] = {table_high_model, table_low_model};
+        table_known[table_address_model[17:6]] = 1'b1;
+        probe(table_address_model);
+        probe({table_address_model[17:6], 6'(random.word())});
+        probe({table_address_model[17:6], 6'(random.word())});
+        check_register_model("table word written");
+
+        // Low address bits are ignored
+        expect_register(REG_ID | 16'h1, ID_VALUE, "ID at offset 1");
+        expect_register(REG_ID | 16'h2, ID_VALUE, "ID at offset 2");
+        expect_register(REG_ID | 16'h3, ID_VALUE, "ID at offset 3");
+        value = random.word();
+        u_registers.write(REG_HASH_SEED + 16'd20 + 16'd3, value);
+        seeds[5] = value;
+        expect_register(REG_HASH_SEED + 16'd20 + 16'd1, value, "HASH_SEED[5] at offset 1");
+
+        // Unmapped addresses read zero and ignore writes
+        for (logic [15:0] address = 16'h0068; address < 16'h0080; address += 4)
+            unmapped.push_back(address);
+        unmapped.push_back(16'h009C);
+        unmapped.push_back(16'h00A0);
+        unmapped.push_back(16'h00FC);
+        for (int b = 8; b < 16; b++) begin
+            unmapped.push_back(16'(1 << b) | REG_CONTROL);
+            unmapped.push_back(16'(1 << b) | REG_HASH_SEED);
+            unmapped.push_back(16'(1 << b) | REG_BEATS);
+        end
+        unmapped.push_back(16'hFFFC);
+        note($sformatf("registers: %0d unmapped addresses", unmapped.size()));
+        foreach (unmapped[u]) begin
+            u_registers.write(unmapped[u], random.word() | 32'h1);
+            expect_register(unmapped[u], 32'h0, $sformatf("unmapped %04h", unmapped[u]));
+        end
+        check_register_model("after writes to unmapped addresses");
+        for (int c = 0; c < COUNTERS; c++)
+            expect_register(counter_address(c), 32'h0, $sformatf("%s after unmapped writes", counter_name(c)));
+
+        // Read-only registers ignore writes
+        u_registers.write(REG_ID, random.word());
+        u_registers.write(REG_STATUS, random.word());
+        expect_register(REG_ID, ID_VALUE, "ID after a write");
+        expect_status(32'h2, "STATUS after a write");
+
+        // HANDOFF_CREDITS is ignored while enabled
+        u_registers.write(REG_CONTROL, 32'h1);
+        enable_model = 1'b1;
+        u_registers.write(REG_HANDOFF_CREDITS, 32'(credit_limit) ^ 32'h0000_00A5);
+        expect_register(REG_HANDOFF_CREDITS, 32'(credit_limit), "HANDOFF_CREDITS written while enabled");
+        u_registers.write(REG_CONTROL, 32'h0);
+        enable_model = 1'b0;
+        write_credits(8);
+        expect_register(REG_HANDOFF_CREDITS, 32'h8, "HANDOFF_CREDITS restored");
+
+        // Table writes and probes during traffic
+        note("registers: table writes and probes during traffic");
+        set_up(8'h3C, 1'b0, 50);
+        for (int w = 0; w < 4096; w++)
+            if (table_known[w] && w[7:0] != 0 && w[7:0] != 8'h3C)
+                table_known[w] = 1'b0;
+        for (int w = 0; w < 4096; w++)
+            if (table_known[w])
+                used.push_back(w);
+        u_receiver.delay = 2;
+        void'(push_traffic(1400, 16, 0, 10, 20));
+        while (u_ingress.backlog() > 100) begin
+            int word;
+            word = used[random.below(used.size())];
+            probe({12'(word), 6'(random.word())});
+            word = used[random.below(used.size())];
+            write_table_word(word, table_data(50), 1'b1);
+        end
+        settle("registers, table access during traffic");
+        check_counters("registers, table access during traffic");
+
+        // Counters clear on write
+        for (int c = 0; c < COUNTERS; c++) begin
+            clear_counter(c);
+            expect_register(counter_address(c), 32'h0, $sformatf("%s after a write", counter_name(c)));
+            check_counters($sformatf("after clearing %s", counter_name(c)));
+        end
+        check_register_model("after traffic");
+        expect_status(32'h3, "registers, idle");
+    endtask
+
+    // Credit limits, the bypass, and a full candidate queue
+    task automatic test_queue();
+        int limits [3] = '{1, 2, 5};
+        int base;
+        logic [31:0] value;
+        logic [31:0] written;
+        int matched_before;
+        note("queue: table rows 0 of every bank, three quarters of the bits set");
+        set_up(8'h00, 1'b0, 75);
+
+        foreach (limits[l]) begin
+            int limit;
+            limit = limits[l];
+            set_enable(1'b0);
+            write_credits(limit);
+            expect_register(REG_HANDOFF_CREDITS, 32'(limit), "HANDOFF_CREDITS");
+            set_enable(1'b1);
+            u_registers.write(REG_HANDOFF_CREDITS, 32'(limit + 3));
+            expect_register(REG_HANDOFF_CREDITS, 32'(limit), "HANDOFF_CREDITS written while enabled");
+
+            for (int round = 0; round < 2; round++) begin
+                // Withhold credits; exactly the limit may leave
+                u_receiver.hold = 1'b1;
+                base = int'(u_receiver.received);
+                push_packet(12, 0, 0);
+                u_ingress.drain();
+                repeat (300)
+                    @(negedge pclk);
+                if (int'(u_receiver.received) - base != limit)
+                    bench_fail($sformatf("queue: %0d words sent without credits, HANDOFF_CREDITS %0d",
+                                         int'(u_receiver.received) - base, limit));
+                u_registers.read(REG_STATUS, value);
+                if (value[1] !== 1'b0)
+                    bench_fail($sformatf("queue: STATUS %08h shows idle with candidates queued", value));
+                u_receiver.hold = 1'b0;
+                u_receiver.delay = random.between(0, 4);
+                u_receiver.stall_percent = 30;
+                settle($sformatf("queue, HANDOFF_CREDITS %0d", limit));
+                u_receiver.stall_percent = 0;
+
+                // Credits beyond the count are ignored
+                u_receiver.spurious = 3;
+                repeat (20)
+                    @(negedge pclk);
+            end
+            note($sformatf("queue: HANDOFF_CREDITS %0d held", limit));
+        end
+
+        // A new candidate right behind one being read
+        for (int limit = 1; limit <= 2; limit++) begin
+            set_enable(1'b0);
+            write_credits(limit);
+            set_enable(1'b1);
+            for (int delay = 0; delay < 6; delay++) begin
+                u_receiver.delay = delay;
+                void'(push_traffic(40, 3, 0, 30, 50));
+                settle($sformatf("queue, bypass with HANDOFF_CREDITS %0d and credit delay %0d", limit, delay));
+            end
+        end
+        note("queue: bypass cases done");
+        check_counters("queue, credit limits");
+
+        // Starve the link until the queue fills and the FIFO loses beats
+        set_enable(1'b0);
+        write_credits(4);
+        set_enable(1'b1);
+        u_receiver.delay = 1;
+        clear_counters();
+        board.words_before_first_loss = -1;
+        matched_before = board.matched_words;
+        u_receiver.hold = 1'b1;
+        loss_window = 1'b1;
+        base = push_traffic(760, 40, 0, 0, 0);
+        note($sformatf("queue: %0d beats queued with credits withheld", base));
+        u_ingress.drain();
+        repeat (400)
+            @(negedge pclk);
+        u_registers.read(REG_CANDIDATES_WRITTEN, written);
+        expect_register(REG_CANDIDATES_SENT, 32'h4, "queue, CANDIDATES_SENT while starved");
+        u_registers.read(REG_BEATS_DROPPED, value);
+        if (value == 0)
+            bench_fail("queue: no beat dropped with the candidate queue full");
+        note($sformatf("queue: starved with %0d candidates written and %0d beats dropped", written, value));
+        u_registers.read(REG_STALL_CYCLES, value);
+        if (value == 0)
+            bench_fail("queue: STALL_CYCLES is 0 with the candidate queue full");
+        u_registers.read(REG_STATUS, value);
+        if (value[1] !== 1'b0)
+            bench_fail($sformatf("queue: STATUS %08h shows idle with the queue full", value));
+        if (written < 512 + 4 || written > 512 + 4 + 16)
+            bench_fail($sformatf("queue: %0d candidates written when full, expected 516 to 532", written));
+        u_receiver.hold = 1'b0;
+        u_receiver.wait_quiet(400);
+
+        // A start after the loss closes the packet that lost beats
+        push_packet(4, 0, 0);
+        settle("queue, full");
+        loss_window = 1'b0;
+        if (board.words_before_first_loss - matched_before < 512 + 4)
+            bench_fail($sformatf("queue: first loss after only %0d candidates",
+                                 board.words_before_first_loss - matched_before));
+        check_counters("queue, full");
+
+        set_enable(1'b0);
+        write_credits(8);
+        set_enable(1'b1);
+        void'(push_traffic(100, 10, 0, 0, 0));
+        settle("queue, after the full queue");
+        check_counters("queue, after the full queue");
+    endtask
+
+    // Each reset alone in mid-traffic, with an access right after it
+    task automatic test_resets();
+        logic [31:0] value;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        logic [31:0] dropped;
+        bit completed;
+        int base;
+        int word;
+        logic [63:0] new_word;
+        bit saw_old;
+        bit saw_new;
+        note("resets: table rows 0 of every bank");
+        set_up(8'h00, 1'b0, 75);
+        u_receiver.delay = 1;
+        void'(push_traffic(100, 10, 0, 0, 0));
+        settle("resets, warm-up");
+        u_registers.read(REG_BEATS_DROPPED, dropped);
+
+        // lrst_n alone in mid-packet; starts on edges 1 to 3 after it are lost, edge 4 is taken
+        note("resets: lrst_n alone in mid-packet");
+        push_packet(80, 0, 0);
+        wait_sampled(30);
+        start_edges.delete();
+        @(negedge lclk);
+        #0.2;
+        lrst_n = 1'b0;
+        u_ingress.discard();
+        u_ingress.push_idle(15);
+        for (int q = 0; q < 3; q++)
+            u_ingress.push(1'b1, 1'b1, 4'h0, new_flow(), random.beat_data());
+        push_packet(5, 0, 0);
+        fork
+            expect_register(REG_CONTROL, 32'h1, "CONTROL during lrst_n");
+            begin
+                #(16.0 * lclk_period);
+                lrst_n = 1'b1;
+            end
+        join
+        settle("resets, after lrst_n");
+        if (start_edges.size() < 4 || start_edges[0] != 1 || start_edges[3] != 4)
+            bench_fail($sformatf("bench error: starts after lrst_n fell on edges %p, not 1 to 4", start_edges));
+        expect_register(REG_BEATS_DROPPED, dropped, "BEATS_DROPPED through lrst_n");
+        check_counters("resets, after lrst_n");
+
+        // lrst_n with no packet open gives no closing candidate
+        #0.4;
+        lrst_n = 1'b0;
+        #20.5;
+        lrst_n = 1'b1;
+        repeat (3)
+            @(posedge lclk);
+        void'(push_traffic(30, 5, 0, 0, 0));
+        settle("resets, lrst_n while idle");
+        check_counters("resets, lrst_n while idle");
+
+        // prst_n alone in mid-traffic, outstanding words on the link, credit and access right after
+        note("resets: prst_n alone in mid-traffic");
+        u_receiver.delay = 40;
+        void'(push_traffic(300, 20, 0, 0, 0));
+        #150.0;
+        @(posedge pclk);
+        #0.3;
+        prst_n = 1'b0;
+        #41.0;
+        u_receiver.credit_after_reset = 1'b1;
+        prst_n = 1'b1;
+        new_value = random.word();
+        u_registers.write(REG_HASH_SEED + 16'd20, new_value);
+        seeds[5] = new_value;
+        u_receiver.delay = 1;
+        settle("resets, after prst_n");
+        check_register_model("after prst_n alone");
+        expect_status(32'h2, "after prst_n alone");
+        check_counters("after prst_n alone");
+
+        // The table survives prst_n
+        for (int p = 0; p < 6; p++) begin
+            do
+                word = random.below(4096);
+            while (!table_known[word]);
+            probe({12'(word), 6'(random.word())});
+        end
+
+        // The link count restarts from zero
+        write_seeds(choose_seeds(8'h00, 1'b0));
+        set_enable(1'b1);
+        u_receiver.hold = 1'b1;
+        base = int'(u_receiver.received);
+        push_packet(20, 0, 0);
+        u_ingress.drain();
+        repeat (300)
+            @(negedge pclk);
+        if (int'(u_receiver.received) - base != 8)
+            bench_fail($sformatf("resets: %0d words sent without credits after prst_n, expected 8",
+                                 int'(u_receiver.received) - base));
+        u_receiver.hold = 1'b0;
+        settle("resets, link after prst_n");
+        check_counters("resets, link after prst_n");
+
+        // rrst_n alone during an access with traffic running
+        note("resets: rrst_n alone during accesses");
+        void'(push_traffic(400, 20, 0, 5, 10));
+        for (int round = 0; round < 3; round++) begin
+            old_value = table_low_model;
+            new_value = ~old_value ^ random.word();
+            fork
+                u_registers.access(1'b1, REG_TABLE_DATA_LO, new_value, value, completed);
+                begin
+                    @(u_registers.raised);
+                    repeat (round + 2)
+                        @(posedge rclk);
+                    #1.1;
+                    rrst_n = 1'b0;
+                    #(4.0 * rclk_period);
+                    rrst_n = 1'b1;
+                end
+            join
+            u_registers.read(REG_TABLE_DATA_LO, value);
+            if (value !== old_value && value !== new_value)
+                bench_fail($sformatf("resets: TABLE_DATA_LO reads %08h after an abandoned write of %08h over %08h",
+                                     value, new_value, old_value));
+            table_low_model = value;
+        end
+        settle("resets, after rrst_n");
+        check_counters("resets, after rrst_n");
+
+        // An abandoned table write lands whole or not at all
+        do
+            word = random.below(4096);
+        while (!table_known[word]);
+        new_word = ~table_word[word];
+        u_registers.write(REG_TABLE_ADDR, {14'b0, 12'(word), 6'b0});
+        table_address_model = {12'(word), 6'b0};
+        u_registers.write(REG_TABLE_DATA_LO, new_word[31:0]);
+        table_low_model = new_word[31:0];
+        fork
+            u_registers.access(1'b1, REG_TABLE_DATA_HI, new_word[63:32], value, completed);
+            begin
+                @(u_registers.raised);
+                repeat (3)
+                    @(posedge rclk);
+                #1.1;
+                rrst_n = 1'b0;
+                #(4.0 * rclk_period);
+                rrst_n = 1'b1;
+            end
+        join
+        u_registers.read(REG_TABLE_DATA_HI, value);
+        if (value !== table_high_model && value !== new_word[63:32])
+            bench_fail($sformatf("resets: TABLE_DATA_HI reads %08h after an abandoned write", value));
+        table_high_model = value;
+        saw_old = 1'b0;
+        saw_new = 1'b0;
+        for (int b = 0; b < 64; b += 9) begin
+            u_registers.write(REG_TABLE_ADDR, {14'b0, 12'(word), 6'(b)});
+            table_address_model = {12'(word), 6'(b)};
+            u_registers.write(REG_PROBE, 32'h0);
+            u_registers.read(REG_PROBE, value);
+            probe_model = value[0];
+            if (value[31:1] != 0)
+                bench_fail($sformatf("resets: PROBE reads %08h", value));
+            if (value[0] == table_word[word][b])
+                saw_old = 1'b1;
+            else
+                saw_new = 1'b1;
+        end
+        if (saw_old && saw_new)
+            bench_fail($sformatf("resets: table word %03h holds a mix of the old and new word after an abandoned write", word));
+        if (saw_new)
+            table_word[word] = new_word;
+        note($sformatf("resets: abandoned table write %s", saw_new ? "took effect" : "had no effect"));
+        check_register_model("after rrst_n");
+    endtask
+
+    // Joint reset from a random state, resets in each cycle of a crossing, overlapping resets
+    task automatic test_sweep();
+        logic [31:0] value;
+        logic [31:0] old_value;
+        logic [31:0] new_value;
+        bit completed;
+        bit stop;
+        int order [3];
+        realtime hold_time [3];
+        note("sweep: table rows 0 of every bank");
+        set_up(8'h00, 1'b0, 75);
+        u_receiver.delay = 1;
+
+        // All three resets at their minimum lengths at a random moment
+        stop = 1'b0;
+        void'(push_traffic(600, 24, 0, 5, 10));
+        fork
+            while (!stop) begin
+                int choice;
+                int word;
+                choice = random.below(4);
+                if (choice == 0)
+                    u_registers.access(1'b0, counter_address(random.below(COUNTERS)), 32'h0, value, completed);
+                else if (choice == 1)
+                    u_registers.access(1'b0, REG_STATUS, 32'h0, value, completed);
+                else if (choice == 2) begin
+                    new_value = random.word();
+                    u_registers.access(1'b1, REG_TABLE_DATA_LO, new_value, value, completed);
+                    table_low_model = new_value;
+                end else begin
+                    do
+                        word = random.below(4096);
+                    while (!table_known[word]);
+                    table_flux[word] = 1'b1;
+                    table_next[word] = {table_high_model, table_low_model};
+                    u_registers.access(1'b1, REG_TABLE_ADDR, {14'b0, 12'(word), 6'b0}, value, completed);
+                    if (completed)
+                        u_registers.access(1'b1, REG_TABLE_DATA_HI, table_high_model, value, completed);
+                end
+            end
+            begin
+                #(real'(random.between(300, 1500)));
+                order[0] = random.below(3);
+                order[1] = (order[0] + 1 + random.below(2)) % 3;
+                order[2] = 3 - order[0] - order[1];
+                hold_time[0] = 16.0 * lclk_period + 0.05;
+                hold_time[1] = 48.0 * pclk_period + 0.05;
+                hold_time[2] = 4.0 * rclk_period + 0.05;
+                note($sformatf("sweep: resets asserted in order %0d %0d %0d (0 lrst_n, 1 prst_n, 2 rrst_n)",
+                               order[0], order[1], order[2]));
+                for (int r = 0; r < 3; r++) begin
+                    case (order[r])
+                        0: lrst_n = 1'b0;
+                        1: prst_n = 1'b0;
+                        default: rrst_n = 1'b0;
+                    endcase
+                    #(real'(random.below(4)) + 0.13);
+                end
+                stop = 1'b1;
+                fork
+                    begin
+                        #(hold_time[0]);
+                        lrst_n = 1'b1;
+                    end
+                    begin
+                        #(hold_time[1]);
+                        prst_n = 1'b1;
+                    end
+                    begin
+                        #(hold_time[2]);
+                        rrst_n = 1'b1;
+                    end
+                join
+                u_ingress.discard();
+            end
+        join
+
+        // Words left in the middle of a write are written again; a write held over the reset lands in word 0
+        table_flux[0] = 1'b1;
+        for (int w = 0; w < 4096; w++)
+            if (table_flux[w]) begin
+                table_flux[w] = 1'b0;
+                write_table_word(w, table_word[w], 1'b0);
+            end
+        check_register_model("after the joint reset");
+        expect_status(32'h2, "after the joint reset");
+        check_counters("after the joint reset");
+        write_seeds(choose_seeds(8'h00, 1'b0));
+        set_enable(1'b1);
+        void'(push_traffic(200, 12, 0, 0, 10));
+        settle("sweep, after the joint reset");
+        check_counters("sweep, after the joint reset");
+
+        // rrst_n in each rclk cycle of a write
+        note("sweep: rrst_n across a register write");
+        for (int k = 0; k < 10; k++) begin
+            old_value = seeds[2];
+            new_value = ~old_value ^ random.word();
+            fork
+                u_registers.access(1'b1, REG_HASH_SEED + 16'd8, new_value, value, completed);
+                begin
+                    @(u_registers.raised);
+                    repeat (k)
+                        @(posedge rclk);
+                    #2.7;
+                    rrst_n = 1'b0;
+                    #(4.0 * rclk_period);
+                    rrst_n = 1'b1;
+                end
+            join
+            u_registers.read(REG_HASH_SEED + 16'd8, value);
+            if (value !== old_value && value !== new_value)
+                bench_fail($sformatf("sweep: HASH_SEED[2] reads %08h after a write of %08h over %08h abandoned in cycle %0d",
+                                     value, new_value, old_value, k));
+            seeds[2] = value;
+            expect_register(REG_HASH_SEED + 16'd4, seeds[1], "HASH_SEED[1] beside an abandoned write");
+            expect_register(REG_HASH_SEED + 16'd12, seeds[3], "HASH_SEED[3] beside an abandoned write");
+        end
+
+        // prst_n in each rclk cycle of an access
+        set_enable(1'b0);
+        note("sweep: prst_n across register accesses");
+        for (int k = 0; k < 10; k++) begin
+            bit write;
+            write = k % 2 == 0;
+            old_value = random.word() | 32'h1;
+            u_registers.write(REG_HASH_SEED + 16'd16, old_value);
+            seeds[4] = old_value;
+            new_value = ~old_value;
+            fork
+                u_registers.access(write, REG_HASH_SEED + 16'd16, new_value, value, completed);
+                begin
+                    @(u_registers.raised);
+                    repeat (k)
+                        @(posedge rclk);
+                    #3.3;
+                    prst_n = 1'b0;
+                    #(48.0 * pclk_period + 0.05);
+                    prst_n = 1'b1;
+                end
+            join
+            if (!completed)
+                bench_fail("sweep: an access against prst_n was not acknowledged");
+            if (!write && value !== old_value && value !== 32'h0)
+                bench_fail($sformatf("sweep: read against prst_n in cycle %0d returned %08h, expected %08h or 0",
+                                     k, value, old_value));
+            u_registers.read(REG_HASH_SEED + 16'd16, value);
+            if (value !== 32'h0 && !(write && value === new_value))
+                bench_fail($sformatf("sweep: HASH_SEED[4] reads %08h after an access against prst_n in cycle %0d",
+                                     value, k));
+            seeds[4] = value;
+            check_register_model($sformatf("after prst_n in cycle %0d of an access", k));
+        end
+
+        // lrst_n in each lclk cycle of a beat crossing; zero seeds look up address 0 only
+        note("sweep: lrst_n across a beat crossing");
+        write_table_word(0, table_word[0] | 64'h1, 1'b0);
+        set_enable(1'b1);
+        for (int k = 0; k < 8; k++) begin
+            push_packet(2, 0, 0);
+            wait_sampled(1);
+            repeat (k)
+                @(posedge lclk);
+            #0.3;
+            lrst_n = 1'b0;
+            #(16.0 * lclk_period + 0.05);
+            lrst_n = 1'b1;
+            repeat (4)
+                @(posedge lclk);
+            push_packet(2, 0, 0);
+            settle($sformatf("sweep, lrst_n %0d cycles after a beat", k));
+        end
+        check_counters("sweep, lrst_n across a beat crossing");
+
+        // prst_n in each pclk cycle of a beat crossing
+        note("sweep: prst_n across a beat crossing");
+        for (int k = 0; k < 12; k++) begin
+            push_packet(1, 0, 0);
+            wait_sampled(1);
+            repeat (k)
+                @(posedge pclk);
+            #0.2;
+            prst_n = 1'b0;
+            #(48.0 * pclk_period + 0.05);
+            prst_n = 1'b1;
+            set_enable(1'b1);
+            push_packet(2, 0, 0);
+            settle($sformatf("sweep, prst_n %0d cycles after a beat", k));
+            check_counters($sformatf("sweep, prst_n %0d cycles after a beat", k));
+        end
+
+        // Overlapping resets: both FIFO pointers are zeroed or neither
+        note("sweep: overlapping lrst_n and prst_n");
+        for (int round = 0; round < 4; round++) begin
+            void'(push_traffic(5 + 7 * round, 4, 0, 0, 0));
+            settle("sweep, before overlapping resets");
+            if (round % 2 == 0) begin
+                lrst_n = 1'b0;
+                #99.0;
+                prst_n = 1'b0;
+                #1.0;
+                lrst_n = 1'b1;
+                #10.0;
+                void'(push_traffic(10, 3, 0, 0, 0));
+                #89.0;
+                prst_n = 1'b1;
+            end else begin
+                prst_n = 1'b0;
+                #99.0;
+                lrst_n = 1'b0;
+                #1.0;
+                prst_n = 1'b1;
+                #99.0;
+                lrst_n = 1'b1;
+            end
+            settle("sweep, after overlapping resets");
+            expect_status(32'h2, "after overlapping resets");
+            check_counters("after overlapping resets");
+            set_enable(1'b1);
+            void'(push_traffic(60, 8, 0, 0, 0));
+            settle("sweep, traffic after overlapping resets");
+            check_counters("sweep, traffic after overlapping resets");
+        end
+    endtask
