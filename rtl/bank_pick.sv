@@ -20,7 +20,8 @@ module bank_pick #(
     logic [SLOTS-1:0][15:0] granted;
     logic [SLOTS-1:0]       older_pending;
 
-    // Find each slot's lowest pending lane
+    // Find each slot's lowest pending lane. The slot's pending flag is a reduction of its own,
+    // because it leads the pick loop and must not wait for the lane chain.
     always_comb begin
         for (int slot = 0; slot < SLOTS; slot++) begin
             logic lower;
@@ -30,7 +31,7 @@ module bank_pick #(
                 first_lane[slot][lane] = requests[slot][lane] && !lower;
                 lower = lower || requests[slot][lane];
             end
-            slot_pending[slot] = lower && slot_used[slot];
+            slot_pending[slot] = (|requests[slot]) && slot_used[slot];
         end
     end
 

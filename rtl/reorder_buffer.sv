@@ -194,9 +194,8 @@ module reorder_buffer #(
         end
     end
 
-    // Delay each slot's idle flag by the grant, read, hit and return stages.
-    // A slot is complete when it has been idle since its last lookup entered the return register.
-    // Issue restarts the delay so that the flags of the slot's previous beat never count.
+    // Delay each slot's idle flag by the stages from pick to return, so that a slot is complete
+    // once its last lookup is in the return registers. Issue restarts the delay to drop old flags.
     always_ff @(posedge pclk) begin
         for (int slot = 0; slot < SLOTS; slot++) begin
             if (issue_select[slot]) begin

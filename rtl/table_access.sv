@@ -13,8 +13,8 @@ module table_access (
 
     logic request_seen;
 
-    // Start an access on the first cycle of a request only.
-    // The request stays high for a cycle after table_done, so a level would start it twice.
+    // Start an access on the first cycle of a request only, because the request is still high
+    // in the cycle after table_done. A new request must follow a cycle with the request low.
     always_ff @(posedge pclk) begin
         request_seen <= table_request;
     end
