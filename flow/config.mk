@@ -1,0 +1,56 @@
+# Pollock-PFE ORFS configuration
+
+export DESIGN_NAME     = pollock_pfe
+export DESIGN_NICKNAME = pollock_pfe
+export PLATFORM        = asap7
+
+# Sources
+PFE_RTL ?= $(sort $(wildcard $(PFE_ROOT)/rtl/*.sv))
+export VERILOG_FILES      = $(PFE_RTL)
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_TOP_PARAMS = REORDER_DEPTH $(REORDER_DEPTH)
+export SDC_FILE           = $(PFE_ROOT)/constraints/flow.sdc
+export PFE_ROOT
+export PFE_BUILD
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# Corners
+# The platform's default corner is the fast one, so synthesis names the slow one.
+export CORNER          = WC
+export CORNERS         = slow fast
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# LVT comes first, so flops and clock buffers are LVT and SLVT is taken only where speed needs it.
+export ASAP7_USE_VT       = LVT RVT SLVT
+export ADDER_MAP_FILE     =
+export SYNTH_ARGS         = -noabc
+export ABC_AREA           = 0
+export SYNTH_CANONICALIZE_TCL = $(PFE_ROOT)/flow/synth_keep.tcl
+
+# Floorplan
+export FOOTPRINT_TCL      = $(PFE_BUILD)/floorplan.tcl
+export MACRO_PLACEMENT_TCL = $(PFE_BUILD)/macros.tcl
+-include $(PFE_BUILD)/floorplan.mk
+export POST_FLOORPLAN_TCL = $(PFE_ROOT)/flow/scan_swap.tcl
+export PDN_TCL            = $(PFE_ROOT)/flow/pdn.tcl
+export MACRO_PLACE_HALO   = 4 4
+export MACRO_ROWS_HALO_X  = 1
+export MACRO_ROWS_HALO_Y  = 1
+export MIN_ROUTING_LAYER  = M2
+export MAX_ROUTING_LAYER  = M7
+
+# Placement
+export PLACE_DENSITY      = 0.58
+export POST_GLOBAL_PLACE_TCL = $(PFE_ROOT)/flow/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(PFE_ROOT)/flow/detail_place_done.tcl
+export PFE_SCAN_ORDER     = $(RESULTS_DIR)/scan_chains.txt
+
+# Timing repair
+export HOLD_SLACK_MARGIN  = 10
+export SKIP_REPORT_METRICS ?= 1
+export ABC_CLOCK_PERIOD_IN_PS = 853

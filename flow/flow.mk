@@ -1,0 +1,57 @@
+# Pollock-PFE physical flow
+
+PFE_ROOT      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_HOME     ?= /opt/orfs/flow
+PFE_WORK      ?= $(PFE_ROOT)/build/flow
+PFE_BUILD     ?= $(PFE_WORK)/pfe/$(PFE_VARIANT)
+PFE_VARIANT   ?= base
+REORDER_DEPTH ?= 4
+NUM_CORES     ?= 8
+PFE_PYTHON    ?= python3
+
+# The platform sets DONT_USE_CELLS with '=' after the design's file, so it is
+# given on the command line. DFFHQx4 has no scan twin.
+PFE_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+PFE_RESULTS   = $(PFE_WORK)/results/asap7/pollock_pfe/$(PFE_VARIANT)
+PFE_LOGS      = $(PFE_WORK)/logs/asap7/pollock_pfe/$(PFE_VARIANT)
+PFE_REPORTS   = $(PFE_WORK)/reports/asap7/pollock_pfe/$(PFE_VARIANT)
+
+PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(PFE_ROOT)/flow/config.mk \
+	WORK_HOME=$(PFE_WORK) FLOW_VARIANT=$(PFE_VARIANT) \
+	PFE_ROOT=$(PFE_ROOT) PFE_BUILD=$(PFE_BUILD) \
+	REORDER_DEPTH=$(REORDER_DEPTH) NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS='$(PFE_DONT_USE)' \
+	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)')
+
+.PHONY: flow-synth flow-floorplan flow-place ci-place flow-clean-place
+
+$(PFE_BUILD)/floorplan.mk: $(PFE_ROOT)/flow/floorplan.py
+	@mkdir -p $(PFE_BUILD)
+	$(PFE_PYTHON) $(PFE_ROOT)/flow/floorplan.py --out $(PFE_BUILD) $(if $(PFE_CORE_HEIGHT),--core-height $(PFE_CORE_HEIGHT))
+
+flow-synth: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) synth
+
+flow-floorplan: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) floorplan
+
+flow-place: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) place
+
+# CI placement and its checks
+PFE_GP_ODB = $(PFE_RESULTS)/3_3_place_gp.odb
+PFE_CI_LOG = $(PFE_LOGS)/ci_checks.log
+
+ci-place: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) $(PFE_GP_ODB)
+	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_grid \
+		PFE_PLACED=$(PFE_RESULTS)/2_floorplan.odb PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc PFE_GRID_ONLY=1
+	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
+		PFE_PLACED=$(PFE_GP_ODB) PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc
+	@if grep -E "unconstrained endpoints|unclocked register|combinational loops| not found\.$$" $(PFE_CI_LOG); then \
+		echo "ci-place: the constraints leave endpoints unchecked or name objects that do not exist"; exit 1; fi
+	$(PFE_PYTHON) $(PFE_ROOT)/scripts/check_floorplan.py --plan $(PFE_BUILD)/floorplan.json \
+		--floorplan $(PFE_RESULTS)/2_floorplan.odb --placed $(PFE_GP_ODB) \
+		--chains $(PFE_RESULTS)/scan_chains.txt --config $(PFE_ROOT)/flow/config.mk
