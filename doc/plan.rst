@@ -100,12 +100,13 @@ and the candidate flags in bits 47:40, laid out as in the candidate word.
      - the same beat one cycle later, with lane ``i``'s table address in
        ``hashed_address[18*i +: 18]``
    * - ``slots_free``
-     - conflict window, beat reader
-     - free reorder slots; issue always accepts a beat, so the reader keeps
-       the beats between its read and issue below this count
-   * - ``beat_issued``
-     - conflict window, beat reader
-     - a beat took a slot in this cycle
+     - conflict window, hash
+     - free reorder slots; the hash register offers its beat to issue
+       (``hashed_valid``) only while this count is not zero
+   * - ``hash_ready``
+     - hash, beat reader
+     - the hash register takes a new beat in this cycle (combinational from
+       registers); the read stage holds its beat while it is low
    * - ``retire_valid``, ``retire_hits``, ``retire_meta``, ``retire_ready``
      - conflict window, candidate builder
      - a beat retires in a cycle with both ``retire_valid`` and
@@ -166,9 +167,12 @@ by requirement, because each grant sets the next cycle's queue state. They
 are placed in the crossbar region, with the grant registers along the path
 to their bank.
 
-Slots are taken and retired in order. The beat reader reads the FIFO only
-while the free slot count exceeds the beats that it has read and that have
-not reached issue, so that issue never stalls a beat in flight.
+Slots are taken and retired in order. Issue takes a beat only in a cycle
+that starts with a free slot. Otherwise the beat waits in the hash register,
+the read stage holds the next one, and the FIFO read stops, so the loop
+stays at L cycles and the waiting beats are not counted against the FIFO.
+The hold is decided from the registered free slot count, so no
+combinational path runs from the reorder buffer into the read side.
 
 A table write or probe from the register file is held in a pending register
 for its bank. It takes the bank's next pick cycle ahead of every lookup,

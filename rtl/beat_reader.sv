@@ -4,8 +4,7 @@ module beat_reader (
     input  logic         pclk,
     input  logic         prst,
     input  logic         enable,
-    input  logic [4:0]   slots_free,
-    input  logic         beat_issued,
+    input  logic         hash_ready,
 
     input  logic         fifo_ready,
     input  logic [159:0] fifo_entry,
@@ -42,12 +41,11 @@ module beat_reader (
     assign entry_loss      = fifo_entry[158];
     assign entry_truncated = fifo_entry[159];
 
-    // Keep the beats between read and issue below the free slots
-    logic [4:0] in_flight;
-    logic       room;
+    // Read only when the read stage can pass its beat on
+    logic room;
 
-    assign room        = slots_free > in_flight;
-    assign reader_busy = |in_flight;
+    assign room        = ~read_valid | hash_ready;
+    assign reader_busy = read_valid;
 
     // Decide what the head entry does. A start with a gap mark while a
     // packet is open stays in the FIFO for one cycle, while the closing
@@ -116,7 +114,10 @@ module beat_reader (
     assign end_mask = entry_eop ? 16'hffff >> entry_empty : 16'hffff;
 
     always_ff @(posedge pclk) begin
-        if (closing) begin
+        if (!room) begin
+            read_lane_mask <= read_lane_mask;
+            read_meta      <= read_meta;
+        end else if (closing) begin
             read_lane_mask <= '0;
             read_meta      <= {4'b0, entry_truncated, entry_loss, 2'b0, beat_index, 4'b0, packet_flow};
         end else if (entry_sop) begin
@@ -131,10 +132,8 @@ module beat_reader (
     always_ff @(posedge pclk) begin
         if (prst) begin
             read_valid <= 1'b0;
-            in_flight  <= '0;
-        end else begin
+        end else if (room) begin
             read_valid <= emit;
-            in_flight  <= in_flight + 5'(emit) - 5'(beat_issued);
         end
     end
 

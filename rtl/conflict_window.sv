@@ -11,7 +11,6 @@ module conflict_window #(
     input  logic [15:0]  hashed_lane_mask,
     input  logic [47:0]  hashed_meta,
     output logic [4:0]   slots_free,
-    output logic         beat_issued,
     output logic [4:0]   count_lookups,
     output logic         retire_valid,
     output logic [15:0]  retire_hits,
@@ -25,6 +24,8 @@ module conflict_window #(
     output logic         probe_bit,
     output logic         window_empty
 );
+
+    logic beat_issued;
 
     function automatic int index_bits(int count);
         int bits;

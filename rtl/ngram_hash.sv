@@ -10,7 +10,9 @@ module ngram_hash (
     input  logic [23:0]  read_previous,
     input  logic [15:0]  read_lane_mask,
     input  logic [47:0]  read_meta,
+    output logic         hash_ready,
 
+    input  logic [4:0]   slots_free,
     output logic         hashed_valid,
     output logic [287:0] hashed_address,
     output logic [15:0]  hashed_lane_mask,
@@ -33,19 +35,29 @@ module ngram_hash (
         end
     end
 
+    // Hold the beat here while no reorder slot is free
+    logic held_valid;
+    logic issue_ready;
+
+    assign issue_ready  = slots_free != 5'd0;
+    assign hash_ready   = ~held_valid | issue_ready;
+    assign hashed_valid = held_valid & issue_ready;
+
     // Register the addresses with the beat
     always_ff @(posedge pclk) begin
         if (prst) begin
-            hashed_valid <= 1'b0;
-        end else begin
-            hashed_valid <= read_valid;
+            held_valid <= 1'b0;
+        end else if (hash_ready) begin
+            held_valid <= read_valid;
         end
     end
 
     always_ff @(posedge pclk) begin
-        hashed_address <= address;
-        hashed_lane_mask <= read_lane_mask;
-        hashed_meta <= read_meta;
+        if (hash_ready) begin
+            hashed_address   <= address;
+            hashed_lane_mask <= read_lane_mask;
+            hashed_meta      <= read_meta;
+        end
     end
 
 endmodule

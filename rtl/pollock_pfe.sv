@@ -184,8 +184,7 @@ module pollock_pfe #(
     logic [23:0]   read_previous;
     logic [15:0]   read_lane_mask;
     logic [47:0]   read_meta;
-    logic [4:0]    slots_free;
-    logic          beat_issued;
+    logic          hash_ready;
 
     beat_input u_beat_input (
         .lclk           (lclk_core),
@@ -200,8 +199,7 @@ module pollock_pfe #(
         .pclk           (pclk_core),
         .prst           (prst),
         .enable         (enable),
-        .slots_free     (slots_free),
-        .beat_issued    (beat_issued),
+        .hash_ready     (hash_ready),
         .read_valid     (read_valid),
         .read_data      (read_data),
         .read_previous  (read_previous),
@@ -217,6 +215,7 @@ module pollock_pfe #(
     );
 
     // N-gram hash
+    logic [4:0]    slots_free;
     logic          hashed_valid;
     logic [287:0]  hashed_address;
     logic [15:0]   hashed_lane_mask;
@@ -231,6 +230,8 @@ module pollock_pfe #(
         .read_previous    (read_previous),
         .read_lane_mask   (read_lane_mask),
         .read_meta        (read_meta),
+        .hash_ready       (hash_ready),
+        .slots_free       (slots_free),
         .hashed_valid     (hashed_valid),
         .hashed_address   (hashed_address),
         .hashed_lane_mask (hashed_lane_mask),
@@ -254,7 +255,6 @@ module pollock_pfe #(
         .hashed_lane_mask (hashed_lane_mask),
         .hashed_meta      (hashed_meta),
         .slots_free       (slots_free),
-        .beat_issued      (beat_issued),
         .count_lookups    (count_lookups),
         .retire_valid     (retire_valid),
         .retire_hits      (retire_hits),
