@@ -244,9 +244,10 @@ package pfe_tb_pkg;
                     return 0;
                 end
                 if (required >= 0) begin
-                    error = $sformatf("%s beat %0d (byte offset %0d) gave no candidate, expected hit mask %04h%s",
-                                      p.name(), required, 16 * required, p.must[required],
-                                      p.may_cut ? ", nor a closing candidate" : "");
+                    error = $sformatf("%s beat %0d (byte offset %0d) gave no candidate, expected hit mask %04h",
+                                      p.name(), required, 16 * required, p.must[required]);
+                    if (p.may_cut)
+                        error = {error, ", nor a closing candidate"};
                     return 0;
                 end
                 account(p, p.beats(), p.beats());

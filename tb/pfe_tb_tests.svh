@@ -9,11 +9,14 @@
         end
     endtask
 
+    // Return just after the edge that samples the count-th beat from now
     task automatic wait_sampled(int count);
         int target;
         target = beats_sampled + count;
-        while (beats_sampled < target)
+        do begin
             @(posedge lclk);
+            #0.05;
+        end while (beats_sampled < target);
     endtask
 
     task automatic check_register_model(string what);
@@ -558,6 +561,7 @@
         #150.0;
         @(posedge pclk);
         #0.3;
+        base = beats_sampled;
         prst_n = 1'b0;
         #41.0;
         u_receiver.credit_after_reset = 1'b1;
@@ -567,6 +571,9 @@
         seeds[5] = new_value;
         u_receiver.delay = 1;
         settle("resets, after prst_n");
+
+        // Beats lost while the FIFO is still full after the reset, and the discards after them, are counted
+        board.add(COUNT_DROPPED, 0, beats_sampled - base);
         check_register_model("after prst_n alone");
         expect_status(32'h2, "after prst_n alone");
         check_counters("after prst_n alone");
@@ -666,7 +673,10 @@
             bench_fail($sformatf("resets: table word %03h holds a mix of the old and new word after an abandoned write", word));
         if (saw_new)
             table_word[word] = new_word;
-        note($sformatf("resets: abandoned table write %s", saw_new ? "took effect" : "had no effect"));
+        if (saw_new)
+            note("resets: the abandoned table write took effect");
+        else
+            note("resets: the abandoned table write had no effect");
         check_register_model("after rrst_n");
     endtask
 
