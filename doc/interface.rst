@@ -239,9 +239,12 @@ them, whatever order their lookups complete in.
 Hand-off link
 -------------
 
-Every word is sent with ``ho_valid`` high for one ``pclk`` cycle. The block
+Every word is sent with ``ho_valid`` high for one ``pclk`` cycle, and
+``ho_data`` keeps the last word sent while ``ho_valid`` is low. The block
 counts the words that it has sent and that the receiver has not credited
-yet. It sends in a cycle only while that count is below ``HANDOFF_CREDITS``.
+yet. It sends in a cycle only while that count is below ``HANDOFF_CREDITS``,
+and it sends whenever it holds a candidate and the count allows, so exactly
+``HANDOFF_CREDITS`` words leave while credits are withheld.
 A cycle with ``ho_credit`` high returns one credit. A credit returned in the
 same cycle as a send is counted in that cycle, so the count is unchanged. A
 credit that would take the count below zero is ignored. ``prst_n`` clears
@@ -266,7 +269,9 @@ and holds it until ``reg_req`` is low. The controller must not raise
 
 Addresses are byte addresses of 32-bit registers. ``reg_addr[1:0]`` is
 ignored. An address that no register occupies reads as zero, and a write to
-it is acknowledged and has no effect.
+it is acknowledged and has no effect. Bits that the table below does not
+name read as zero and ignore writes. ``reg_rdata`` is defined only for a read
+while ``reg_ack`` is high.
 
 .. list-table::
    :header-rows: 1
@@ -290,7 +295,8 @@ it is acknowledged and has no effect.
      - ``STATUS``
      - RO
      - 0x2
-     - bit 0 accepting packets, bit 1 idle, bit 2 a packet is open
+     - bit 0 ``ENABLE`` as sampled at the last start of packet, bit 1 idle,
+       bit 2 an accepted packet is open
    * - 0x000C
      - ``HANDOFF_CREDITS``
      - RW
@@ -362,8 +368,10 @@ it is acknowledged and has no effect.
 
 Counters are 32 bits wide and wrap. A write to a counter sets it to zero,
 and an event in the same cycle as that write is not counted. ``STATUS`` bit 1
-(idle) is set when no packet is open, no beat is in the pipeline and the
-candidate queue and hand-off are empty.
+(idle) is set when no accepted packet is open, no beat is in the pipeline and
+the candidate queue and the hand-off output register are empty. Words that
+have been sent and not credited do not count. Beats lost at the FIFO while
+``prst_n`` is asserted are not counted in ``BEATS_DROPPED``.
 
 The ``TABLE_DATA_HI`` write and the ``PROBE`` write are acknowledged only
 after the table word has been written or the bit has been read.
@@ -427,7 +435,7 @@ Where requests meet
    * - A register access against ``lrst_n``
      - performed as usual; the counters of the core keep their values
    * - Beats that arrive while ``lrst_n`` is asserted
-     - discarded and not counted
+     - discarded and not counted, from the third edge after the pin falls
    * - Beats that arrive while ``prst_n`` is asserted
      - written to the FIFO as usual, or lost when it is full; after the
        reset the core reads and discards beats up to the next start, and the
@@ -450,7 +458,14 @@ Where requests meet
 Resets
 ------
 
-Each reset clears its own domain and leaves the other domains running.
+Each reset clears its own domain and leaves the other domains running. A
+reset takes effect through its synchronizer, on the third rising edge of its
+own clock after the pin falls, and is released on the third rising edge
+after the pin rises. A transfer on one of the first three edges after the pin
+falls may therefore be accepted or refused, and it is accepted as a
+transfer of the running block: a beat sampled there can still give its
+candidate, and the packet is closed as truncated at the next start as
+usual.
 ``lrst_n`` clears the ingress. ``prst_n`` clears the core pipeline, the
 registers and counters, the candidate queue and the hand-off count, and
 leaves the table contents as they were. ``rrst_n`` clears the ``rclk`` side
