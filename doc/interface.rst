@@ -435,7 +435,7 @@ Where requests meet
    * - A register access against ``lrst_n``
      - performed as usual; the counters of the core keep their values
    * - Beats that arrive while ``lrst_n`` is asserted
-     - discarded and not counted, from the third edge after the pin falls
+     - discarded and not counted, from the fourth edge after the pin falls
    * - Beats that arrive while ``prst_n`` is asserted
      - written to the FIFO as usual, or lost when it is full; after the
        reset the core reads and discards beats up to the next start, and the

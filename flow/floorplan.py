@@ -18,7 +18,7 @@ CORE_MARGIN = 1.08
 TARGET_UTILIZATION = 0.48
 NOTCH_WIDTH_SHARE = 0.40
 NOTCH_HEIGHT_SHARE = 0.35
-CORE_HEIGHT = None
+CORE_HEIGHT = 207.9
 
 # Macro rows
 FACE_CHANNEL = 10.26
@@ -57,12 +57,15 @@ def read_lib_area(lib_path):
 def read_cell_area(stat_path, macro_count, macro_lib_area):
     area = None
     flops = 0
+    seen = set()
     for line in open(stat_path):
         match = re.search(r"Chip area for (?:top )?module '\\?pollock_pfe':\s*([\d.]+)", line)
         if match:
             area = float(match.group(1))
-        match = re.match(r"\s*(\d+)\s+[\d.E+-]+\s+DFFHQNx\d_ASAP7", line)
-        if match:
+        # The statistics list each cell type twice, locally and with submodules
+        match = re.match(r"\s*(\d+)\s+[\d.E+-]+\s+(DFFHQNx\d_ASAP7\S*)", line)
+        if match and match.group(2) not in seen:
+            seen.add(match.group(2))
             flops += int(match.group(1))
     if area is None:
         sys.exit(f"floorplan: no chip area for pollock_pfe in {stat_path}")

@@ -5,7 +5,7 @@ FLOW_HOME     ?= /opt/orfs/flow
 PFE_WORK      ?= $(PFE_ROOT)/build/flow
 PFE_BUILD     ?= $(PFE_WORK)/pfe/$(PFE_VARIANT)
 PFE_VARIANT   ?= base
-REORDER_DEPTH ?= 4
+REORDER_DEPTH ?= 2
 NUM_CORES     ?= 8
 PFE_PYTHON    ?= python3
 
