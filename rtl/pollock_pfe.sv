@@ -1,7 +1,7 @@
 // Pollock-PFE top
 
 module pollock_pfe #(
-    parameter int REORDER_DEPTH = 4
+    parameter int REORDER_DEPTH = 2
 ) (
     input  logic         lclk,
     input  logic         lrst_n,
