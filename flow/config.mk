@@ -36,7 +36,7 @@ export SYNTH_CANONICALIZE_TCL = $(PFE_ROOT)/flow/synth_keep.tcl
 export FOOTPRINT_TCL      = $(PFE_BUILD)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(PFE_BUILD)/macros.tcl
 -include $(PFE_BUILD)/floorplan.mk
-export POST_FLOORPLAN_TCL = $(PFE_ROOT)/flow/scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(PFE_ROOT)/flow/floorplan_done.tcl
 export PDN_TCL            = $(PFE_ROOT)/flow/pdn.tcl
 export MACRO_PLACE_HALO   = 4 4
 export MACRO_ROWS_HALO_X  = 1

@@ -8,6 +8,7 @@ PFE_VARIANT   ?= base
 REORDER_DEPTH ?= 2
 NUM_CORES     ?= 8
 PFE_PYTHON    ?= python3
+PFE_IMAGE_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The platform sets DONT_USE_CELLS with '=' after the design's file, so it is
 # given on the command line. DFFHQx4 has no scan twin.
@@ -55,3 +56,20 @@ ci-place: $(PFE_BUILD)/floorplan.mk
 	$(PFE_PYTHON) $(PFE_ROOT)/scripts/check_floorplan.py --plan $(PFE_BUILD)/floorplan.json \
 		--floorplan $(PFE_RESULTS)/2_floorplan.odb --placed $(PFE_GP_ODB) \
 		--chains $(PFE_RESULTS)/scan_chains.txt --config $(PFE_ROOT)/flow/config.mk
+
+# Placed timing report
+flow-report-place: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
+		PFE_PLACED=$(PFE_RESULTS)/3_place.odb PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc
+
+# Setup repair on the placed design
+flow-place-repair: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) $(PFE_RESULTS)/3_6_place_repair_timing.odb
+
+# Layout picture of the placed design
+flow-image: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/write_placed_def.tcl RUN_LOG_NAME_STEM=write_placed_def \
+		PFE_PLACED=$(PFE_RESULTS)/3_place.odb PFE_DEF=$(PFE_RESULTS)/3_place.def
+	$(PFE_IMAGE_PYTHON) $(PFE_ROOT)/flow/layout_image.py --def $(PFE_RESULTS)/3_place.def \
+		--lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --out $(PFE_WORK)/placed.png

@@ -23,10 +23,14 @@ foreach row [$block getRows] {
 puts "floorplan: cut $cut rows at the notch"
 
 # Block placement and routing in the notch
+# The obstructions start 0.1 um inside the notch, because the power grid
+# drops any rail that touches one, and the rails of the rows along the
+# notch lie on its edges.
 set blockage [odb::dbBlockage_create $block $notch_x0 $notch_y0 $notch_x1 $notch_y1]
+set inset [expr {round(0.1 * $dbu)}]
 foreach layer [$tech getLayers] {
     if {[$layer getType] ne "ROUTING"} continue
-    odb::dbObstruction_create $block $layer $notch_x0 $notch_y0 $notch_x1 $notch_y1
+    odb::dbObstruction_create $block $layer [expr {$notch_x0 + $inset}] [expr {$notch_y0 + $inset}] $notch_x1 $notch_y1
 }
 puts "floorplan: notch keep-out [lmap value $pfe_notch { format %.3f $value }]"
 

@@ -93,7 +93,8 @@ def check_notch(block, notch):
     covered = set()
     for obstruction in block.getObstructions():
         box = obstruction.getBBox()
-        if box.xMin() <= x0 and box.yMin() <= y0 and box.xMax() >= x1 and box.yMax() >= y1:
+        # The flow insets them by 0.1 um to keep the rails along the notch
+        if box.xMin() <= x0 + 200 and box.yMin() <= y0 + 200 and box.xMax() >= x1 and box.yMax() >= y1:
             covered.add(box.getTechLayer().getName())
     layers = [layer.getName() for layer in block.getTech().getLayers() if layer.getType() == "ROUTING"]
     missing = [name for name in layers if name not in covered]
