@@ -11,26 +11,24 @@ set tclk_period 10000.0
 # Core clock
 create_clock -name pclk -period $pclk_period [get_ports pclk]
 set_clock_uncertainty -setup [expr {0.03 * $pclk_period}] [get_clocks pclk]
-set_min_pulse_width -high [expr {0.45 * $pclk_period}] [get_clocks pclk]
-set_min_pulse_width -low [expr {0.45 * $pclk_period}] [get_clocks pclk]
 
 # Ingress clock
 create_clock -name lclk -period $lclk_period [get_ports lclk]
 set_clock_uncertainty -setup [expr {0.03 * $lclk_period}] [get_clocks lclk]
-set_min_pulse_width -high [expr {0.45 * $lclk_period}] [get_clocks lclk]
-set_min_pulse_width -low [expr {0.45 * $lclk_period}] [get_clocks lclk]
 
 # Register port clock
 create_clock -name rclk -period $rclk_period [get_ports rclk]
 set_clock_uncertainty -setup [expr {0.03 * $rclk_period}] [get_clocks rclk]
-set_min_pulse_width -high [expr {0.45 * $rclk_period}] [get_clocks rclk]
-set_min_pulse_width -low [expr {0.45 * $rclk_period}] [get_clocks rclk]
 
 # Tester clock
 create_clock -name tclk -period $tclk_period [get_ports tclk]
 set_clock_uncertainty -setup [expr {0.03 * $tclk_period}] [get_clocks tclk]
-set_min_pulse_width -high [expr {0.45 * $tclk_period}] [get_clocks tclk]
-set_min_pulse_width -low [expr {0.45 * $tclk_period}] [get_clocks tclk]
+
+# Minimum pulse width
+foreach clock {pclk lclk rclk tclk} {
+    # Every high and low phase must last 45% of the period
+    set_min_pulse_width [expr {0.45 * [set ${clock}_period]}] [get_clocks $clock]
+}
 
 # Hold uncertainty
 set_clock_uncertainty -hold 8.0 [all_clocks]

@@ -14,9 +14,14 @@ set test_inputs    [get_ports {test_mode scan_en scan_in[*]}]
 set test_outputs   [get_ports {scan_out[*]}]
 
 # Drivers and loads
+# In shift every pin takes the scan pins' load.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
-set_load 5.0 [concat $ingress_ports $handoff_inputs $handoff_outputs]
-set_load 10.0 [concat $register_inputs $register_outputs $clock_ports $reset_ports $test_inputs $test_outputs [get_ports test_capture_sel]]
+if {$pfe_mode eq "shift"} {
+    set_load 10.0 [concat [all_inputs] [all_outputs]]
+} else {
+    set_load 5.0 [concat $ingress_ports $handoff_inputs $handoff_outputs]
+    set_load 10.0 [concat $register_inputs $register_outputs $clock_ports $reset_ports $test_inputs $test_outputs [get_ports test_capture_sel]]
+}
 
 if {$pfe_mode eq "shift"} {
 

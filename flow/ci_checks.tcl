@@ -58,6 +58,11 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 }
 puts "ci: checked [llength $macros] macros"
 
+# Check legality once detailed placement has run
+if {$timing && [catch {check_placement -verbose} message]} {
+    lappend failures "placement is not legal: $message"
+}
+
 # Check every supply pin is on its net
 set open_supplies 0
 foreach inst [$block getInsts] {

@@ -24,7 +24,7 @@ PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	PFE_ROOT=$(PFE_ROOT) PFE_BUILD=$(PFE_BUILD) \
 	REORDER_DEPTH=$(REORDER_DEPTH) NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS='$(PFE_DONT_USE)' \
-	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)')
+	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)') $(PFE_ORFS_ARGS)
 
 .PHONY: flow-synth flow-floorplan flow-place ci-place flow-clean-place
 
@@ -42,25 +42,31 @@ flow-place: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) place
 
 # CI placement and its checks
-PFE_GP_ODB = $(PFE_RESULTS)/3_3_place_gp.odb
+# Global placement lets cells spill over the notch edges, so the checks
+# read the database after detailed placement.
+PFE_PLACED_ODB = $(PFE_RESULTS)/3_place.odb
 PFE_CI_LOG = $(PFE_LOGS)/ci_checks.log
 
 ci-place: $(PFE_BUILD)/floorplan.mk
-	$(PFE_ORFS) $(PFE_GP_ODB)
+	$(PFE_ORFS) place
 	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_grid \
 		PFE_PLACED=$(PFE_RESULTS)/2_floorplan.odb PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc PFE_GRID_ONLY=1
 	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
-		PFE_PLACED=$(PFE_GP_ODB) PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc
+		PFE_PLACED=$(PFE_PLACED_ODB) PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc
 	@if grep -E "unconstrained endpoints|unclocked register|combinational loops| not found\.$$" $(PFE_CI_LOG); then \
 		echo "ci-place: the constraints leave endpoints unchecked or name objects that do not exist"; exit 1; fi
 	$(PFE_PYTHON) $(PFE_ROOT)/scripts/check_floorplan.py --plan $(PFE_BUILD)/floorplan.json \
-		--floorplan $(PFE_RESULTS)/2_floorplan.odb --placed $(PFE_GP_ODB) \
+		--floorplan $(PFE_RESULTS)/2_floorplan.odb --placed $(PFE_PLACED_ODB) \
 		--chains $(PFE_RESULTS)/scan_chains.txt --config $(PFE_ROOT)/flow/config.mk
+
+# Early sign-off of the placed database
+ci-early:
+	cd $(PFE_ROOT) && signoff run signoff/pollock_pfe.toml --early $(PFE_PLACED_ODB)
 
 # Placed timing report
 flow-report-place: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/report_place.tcl RUN_LOG_NAME_STEM=report_place \
-		PFE_PLACED=$(PFE_RESULTS)/3_place.odb PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc
+		PFE_PLACED=$(or $(PFE_REPORT_ODB),$(PFE_RESULTS)/3_place.odb) PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc
 
 # Setup repair on the placed design
 flow-place-repair: $(PFE_BUILD)/floorplan.mk
