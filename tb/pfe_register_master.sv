@@ -21,7 +21,13 @@ module pfe_register_master (
 
     logic   ack_before = 1'b0;
     logic   req_before = 1'b0;
-    int     reset_cycles = 0;
+    int     edges_in_reset = 0;
+
+    always @(posedge rclk)
+        if (!rrst_n)
+            edges_in_reset++;
+        else
+            edges_in_reset = 0;
 
     initial begin
         reg_req = 1'b0;
@@ -30,16 +36,12 @@ module pfe_register_master (
         reg_wdata = '0;
     end
 
-    // Protocol checks on the acknowledge
+    // Protocol checks on the acknowledge; rrst_n takes effect on the third rclk edge
     always @(negedge rclk) begin
         cycle++;
-        if (!rrst_n)
-            reset_cycles++;
-        else
-            reset_cycles = 0;
-        if (armed && reset_cycles > 4 && reg_ack)
-            bench_fail($sformatf("reg_ack high %0d rclk cycles into rrst_n", reset_cycles));
-        if (armed && rrst_n && reset_cycles == 0 && !ack_before && reg_ack && !req_before)
+        if (armed && edges_in_reset > 3 && reg_ack)
+            bench_fail($sformatf("reg_ack launched on rclk edge %0d after rrst_n fell", edges_in_reset));
+        if (armed && rrst_n && edges_in_reset == 0 && !ack_before && reg_ack && !req_before)
             bench_fail("reg_ack rose without a request");
         ack_before = reg_ack;
         req_before = reg_req;

@@ -143,6 +143,7 @@ package pfe_tb_pkg;
         bit          optional;
         int          cut_low;
         bit          may_cut;
+        bit          end_optional;
         bit          loss_window;
         logic [7:0]  closing_must;
         logic [7:0]  closing_may;
@@ -156,6 +157,7 @@ package pfe_tb_pkg;
             optional = 0;
             cut_low = 0;
             may_cut = 0;
+            end_optional = 0;
             loss_window = 0;
             closing_must = 0;
             closing_may = 0;
@@ -310,7 +312,7 @@ package pfe_tb_pkg;
             j = beat_of(offset, (p.next_beat > 1) ? p.next_beat : 1);
             if (j < p.cut_low || j > p.beats())
                 return 0;
-            if (j == p.beats() && p.closed)
+            if (j == p.beats() && p.closed && !p.end_optional)
                 return 0;
             if (first_required(p, p.next_beat, j) >= 0)
                 return 0;

@@ -31,6 +31,35 @@
             expect_register(REG_HASH_SEED + 16'(4 * k), seeds[k], what);
     endtask
 
+    // Count the beats that the ingress may still drop after prst_n rises. The loss count
+    // crosses to pclk through a synchronizer, so a beat lost in the last two lclk cycles
+    // of the reset may still be counted. The core drains the FIFO within 12 lclk cycles of
+    // the rise, and the next start ends the discard.
+    int drop_limit = 0;
+
+    task automatic count_late_drops();
+        int edges;
+        edges = 0;
+        forever begin
+            @(posedge lclk);
+            edges++;
+            if (in_valid && in_sop && edges >= 12)
+                break;
+            if (in_valid)
+                drop_limit++;
+        end
+    endtask
+
+    // Candidates that a packet gives on a settled table
+    function automatic int candidates_of(packet_record p);
+        int count;
+        count = 0;
+        foreach (p.must[j])
+            if (p.must[j] != 0)
+                count++;
+        return count;
+    endfunction
+
     // Sustained random payload at line rate
     task automatic test_workload();
         int beats;
@@ -177,6 +206,28 @@
         u_ingress.push(1'b0, 1'b1, 4'h2, 24'(random.word()), random.beat_data());
         settle("edges, packet closed");
         expect_status(32'h3, "edges, packet closed");
+
+        // STATUS bit 0 changes only at a start, and a discarded packet is not open
+        note("edges: STATUS around a discarded packet");
+        set_enable(1'b0);
+        expect_status(32'h3, "edges, disabled after an enabled start");
+        flow = new_flow();
+        u_ingress.push(1'b1, 1'b0, 4'h0, flow, random.beat_data());
+        u_ingress.drain();
+        #300.0;
+        expect_status(32'h2, "edges, a discarded packet open");
+        set_enable(1'b1);
+        u_ingress.push(1'b0, 1'b0, 4'h0, 24'(random.word()), random.beat_data());
+        u_ingress.drain();
+        #300.0;
+        expect_status(32'h2, "edges, enabled inside a discarded packet");
+        u_ingress.push(1'b0, 1'b1, 4'h5, 24'(random.word()), random.beat_data());
+        settle("edges, discarded packet closed");
+        expect_status(32'h2, "edges, discarded packet closed");
+        push_packet(2, 0, 0);
+        settle("edges, start after enabling");
+        expect_status(32'h3, "edges, start after enabling");
+        check_counters("edges, discarded packet");
 
         // ENABLE cleared in mid-packet
         push_packet(300, 0, 0);
@@ -394,6 +445,7 @@
         logic [31:0] value;
         logic [31:0] written;
         int matched_before;
+        int expected;
         note("queue: table rows 0 of every bank, three quarters of the bits set");
         set_up(8'h00, 1'b0, 75);
 
@@ -421,6 +473,7 @@
                 u_registers.read(REG_STATUS, value);
                 if (value[1] !== 1'b0)
                     bench_fail($sformatf("queue: STATUS %08h shows idle with candidates queued", value));
+                u_receiver.backlog = candidates_of(board.queue[board.queue.size() - 1]) - limit;
                 u_receiver.hold = 1'b0;
                 u_receiver.delay = random.between(0, 4);
                 u_receiver.stall_percent = 30;
@@ -432,7 +485,22 @@
                 repeat (20)
                     @(negedge pclk);
             end
-            note($sformatf("queue: HANDOFF_CREDITS %0d held", limit));
+
+            // Words sent and not credited leave the block idle
+            u_receiver.hold = 1'b1;
+            base = int'(u_receiver.received);
+            u_ingress.push(1'b1, 1'b1, 4'h0, new_flow(), random.beat_data());
+            u_ingress.drain();
+            repeat (100)
+                @(negedge pclk);
+            expected = candidates_of(board.queue[board.queue.size() - 1]);
+            if (int'(u_receiver.received) - base != expected)
+                bench_fail($sformatf("queue: %0d words sent for a one-beat packet with %0d candidates, credits withheld",
+                                     int'(u_receiver.received) - base, expected));
+            expect_status(32'h3, $sformatf("queue, %0d words uncredited", u_receiver.outstanding));
+            u_receiver.hold = 1'b0;
+            settle($sformatf("queue, idle with HANDOFF_CREDITS %0d", limit));
+            note($sformatf("queue: HANDOFF_CREDITS %0d held, longest wait to send %0d cycles", limit, u_receiver.longest_wait));
         end
 
         // A new candidate right behind one being read
@@ -478,6 +546,7 @@
             bench_fail($sformatf("queue: STATUS %08h shows idle with the queue full", value));
         if (written < 512 + 4 || written > 512 + 4 + 16)
             bench_fail($sformatf("queue: %0d candidates written when full, expected 516 to 532", written));
+        u_receiver.backlog = int'(written) - 4;
         u_receiver.hold = 1'b0;
         u_receiver.wait_quiet(400);
 
@@ -506,6 +575,7 @@
         logic [31:0] dropped;
         bit completed;
         int base;
+        int fall_base;
         int word;
         logic [63:0] new_word;
         bit saw_old;
@@ -561,19 +631,28 @@
         #150.0;
         @(posedge pclk);
         #0.3;
-        base = beats_sampled;
         prst_n = 1'b0;
-        #41.0;
+        fall_base = beats_sampled;
+        #(41.0 - 2.0 * lclk_period);
+        base = beats_sampled;
+        #(2.0 * lclk_period);
         u_receiver.credit_after_reset = 1'b1;
         prst_n = 1'b1;
+        drop_limit = beats_sampled - base;
+        fork
+            count_late_drops();
+        join_none
         new_value = random.word();
         u_registers.write(REG_HASH_SEED + 16'd20, new_value);
         seeds[5] = new_value;
         u_receiver.delay = 1;
         settle("resets, after prst_n");
 
-        // Beats lost while the FIFO is still full after the reset, and the discards after them, are counted
-        board.add(COUNT_DROPPED, 0, beats_sampled - base);
+        // Beats lost while prst_n is asserted are not counted
+        board.add(COUNT_DROPPED, 0, drop_limit);
+        u_registers.read(REG_BEATS_DROPPED, value);
+        note($sformatf("resets: %0d beats sampled during prst_n, BEATS_DROPPED %0d of at most %0d",
+                       base - fall_base, value, drop_limit));
         check_register_model("after prst_n alone");
         expect_status(32'h2, "after prst_n alone");
         check_counters("after prst_n alone");
@@ -834,12 +913,12 @@
             check_register_model($sformatf("after prst_n in cycle %0d of an access", k));
         end
 
-        // lrst_n in each lclk cycle of a beat crossing; zero seeds look up address 0 only
+        // lrst_n in each lclk cycle of a beat crossing, with beats on the edges after it; zero seeds look up address 0 only
         note("sweep: lrst_n across a beat crossing");
         write_table_word(0, table_word[0] | 64'h1, 1'b0);
         set_enable(1'b1);
         for (int k = 0; k < 8; k++) begin
-            push_packet(2, 0, 0);
+            push_packet(6, 0, 0);
             wait_sampled(1);
             repeat (k)
                 @(posedge lclk);
@@ -856,8 +935,8 @@
 
         // prst_n in each pclk cycle of a beat crossing
         note("sweep: prst_n across a beat crossing");
-        for (int k = 0; k < 12; k++) begin
-            push_packet(1, 0, 0);
+        for (int k = 0; k < 26; k++) begin
+            push_packet(3, 0, 0);
             wait_sampled(1);
             repeat (k)
                 @(posedge pclk);

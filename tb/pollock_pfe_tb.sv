@@ -163,8 +163,9 @@ module pollock_pfe_tb;
     int          packets_made = 0;
     int          beats_sampled = 0;
     int          flows_made = 0;
-    bit          lrst_discard = 1'b0;
+    bit          lrst_discard = 1'b1;
     int          edges_since_release = 100;
+    int          edges_since_fall = 3;
     bit          loss_window = 1'b0;
     bit          check_latency = 1'b0;
     int          latency_worst = 0;
@@ -263,21 +264,48 @@ module pollock_pfe_tb;
 
     // Follow each beat as the block samples it
     always @(posedge lclk) begin
+        bit window;
         lclk_cycles++;
         if (lrst_n && edges_since_release < 1000)
             edges_since_release++;
+        window = 1'b0;
+        if (!lrst_n && edges_since_fall < 3) begin
+            edges_since_fall++;
+            window = 1'b1;
+        end
         if (in_valid) begin
             beats_sampled++;
             if (verbose)
                 note($sformatf("beat %0d sampled: sop %0d eop %0d empty %0d flow %06h lrst_n %0d",
                                beats_sampled, in_sop, in_eop, in_empty, in_flow, lrst_n));
-            ingress_beat(in_sop, in_eop, in_empty, in_flow, in_data, $realtime);
+            ingress_beat(in_sop, in_eop, in_empty, in_flow, in_data, $realtime, window);
         end
+        if (window && edges_since_fall == 3)
+            take_lrst();
     end
 
+    // Mark a packet that lrst_n may cut from beat first onwards
+    function automatic void cut_by_lrst(packet_record p, int first);
+        if (!p.may_cut) begin
+            p.may_cut = 1'b1;
+            p.cut_low = first;
+            p.closing_must = FLAG_TRUNC;
+        end else begin
+            if (first < p.cut_low)
+                p.cut_low = first;
+            p.closing_may = p.closing_may | FLAG_TRUNC;
+            if (p.loss_window) begin
+                p.closing_may = p.closing_may | FLAG_LOSS;
+                p.closing_must = 8'h00;
+            end
+        end
+    endfunction
+
+    // A beat on one of the three edges after lrst_n falls may be taken or refused, so
+    // every beat of that window is optional and a start there may not close the packet
     function automatic void ingress_beat(logic sop, logic eop, logic [3:0] empty, logic [23:0] flow,
-                                         logic [127:0] data, realtime sampled);
-        if (!lrst_n)
+                                         logic [127:0] data, realtime sampled, bit window);
+        if (!lrst_n && !window)
             return;
         if (lrst_discard) begin
             if (sop)
@@ -290,11 +318,16 @@ module pollock_pfe_tb;
         if (!sop && !ingress_open)
             return;
         if (sop) begin
-            if (ingress_open && current != null)
+            if (ingress_open && current != null) begin
                 current.closed = 1'b1;
+                if (window)
+                    current.end_optional = 1'b1;
+            end
             ingress_open = 1'b1;
             previous_bytes = '0;
             current = open_record(flow);
+            if (window && current != null)
+                cut_by_lrst(current, 0);
         end
         if (current != null)
             append_beat(current, sop, eop, empty, data, sampled);
@@ -307,43 +340,28 @@ module pollock_pfe_tb;
         end
     endfunction
 
-    // Cut the packets that lrst_n reaches; the last two beats before it may be lost in flight
-    always @(negedge lrst_n) begin
-        realtime limit;
-        limit = $realtime - 2.0 * lclk_period - 0.01;
-        foreach (board.queue[q]) begin
-            packet_record p;
-            int first;
-            p = board.queue[q];
-            first = p.beats();
-            for (int j = p.beats() - 1; j >= 0; j--)
-                if (p.sampled[j] > limit)
-                    first = j;
-            if (first < p.beats() || p == current) begin
-                if (!p.may_cut) begin
-                    p.may_cut = 1'b1;
-                    p.cut_low = first;
-                    p.closing_must = FLAG_TRUNC;
-                end else begin
-                    if (first < p.cut_low)
-                        p.cut_low = first;
-                    p.closing_may = p.closing_may | FLAG_TRUNC;
-                    if (p.loss_window) begin
-                        p.closing_may = p.closing_may | FLAG_LOSS;
-                        p.closing_must = 8'h00;
-                    end
-                end
-            end
-        end
+    // The ingress reset takes effect on the third edge after the pin falls
+    function automatic void take_lrst();
         if (verbose)
-            note($sformatf("lrst_n fell, %0d beats sampled so far", beats_sampled));
+            note($sformatf("lrst_n in effect, %0d beats sampled so far", beats_sampled));
         current = null;
         ingress_open = 1'b0;
         lrst_discard = 1'b1;
+    endfunction
+
+    always @(negedge lrst_n) begin
+        edges_since_fall = 0;
+        if (current != null)
+            cut_by_lrst(current, current.beats());
     end
 
-    always @(posedge lrst_n)
+    always @(posedge lrst_n) begin
+        if (edges_since_fall < 3) begin
+            edges_since_fall = 3;
+            take_lrst();
+        end
         edges_since_release = 0;
+    end
 
     // Core reset clears the registers at once and the expectations once the link has stopped
     always @(negedge prst_n) begin
