@@ -2,3 +2,6 @@ run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
 synth_w4,synthesis,,,,,,26197,"107119 cells at REORDER_DEPTH 4, 12143 flops"
 synth_w3,synthesis,,,,,,25496,"102085 cells at REORDER_DEPTH 3"
 synth_w2,synthesis,,,,,,24684,"95538 cells at REORDER_DEPTH 2, chosen"
+place_d2,detailed placement,-65.0,-1297.5,38.3,5.74% tiles,0,26154,"depth 2 at c845cec, pclk setup at SS, ideal clocks, before timing repair"
+place_d2_repair,placement repair,-2.8,-4.3,38.3,5.74% tiles,0,26157,"3_6 setup repair: 36 resizes (32 Vt), 6 buffers removed, 33 hold buffers"
+place_d2_notd,detailed placement,-533.4,-383181.8,,,0,,"GPL_TIMING_DRIVEN=0: global placement 99 s against 318 s, stopped in repair"

@@ -1,0 +1,82 @@
+Placement at depth 2
+====================
+
+The depth-2 netlist (95,538 cells, commit ``c845cec``) was placed on the
+frozen outline with ``make -f flow/flow.mk flow-place flow-place-repair``
+on 8 threads. Slack is read at the SS corner with the flow constraints
+(``constraints/flow.sdc``: 5% OCV, 3% setup uncertainty, scan flops and
+clock gates in, ideal clocks, placement parasitics) by
+``make -f flow/flow.mk flow-report-place``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - pclk setup (ps)
+     - pclk TNS (ps)
+     - lclk setup (ps)
+     - Worst hold (ps)
+     - Area (um2)
+   * - ``3_place.odb`` (detailed placement)
+     - -65.0
+     - -1,297.5
+     - +524.8
+     - +38.3
+     - 26,154
+   * - ``3_6_place_repair_timing.odb``
+     - -2.8
+     - -4.3
+     - +524.8
+     - +38.3
+     - 26,157
+
+rclk (+4,266 ps) and tclk (+992 ps) have ample margin. Global placement
+ended with a weighted routing congestion of 1.15 and 5.7% of the tiles
+over capacity in its own estimate. ``check_placement`` found no
+violation. A first run without the rail and tie-cell fixes gave -99.6 ps
+before repair and -1.8 ps after.
+
+Worst path
+----------
+
+The worst path before repair starts at the ``pclk`` reset synchronizer
+and ends on the beat reader's read-data register::
+
+   u_prst_sync/stages[2]/QN         93.9   reset synchronizer, 7.7 fF
+   u_prst_sync/_5_/Y (AND2)        149.9   rst = ~stages[2] & ~test_mode
+   place18259/Y (BUFx6f)           218.4   reset buffer
+   _138828_ .. _138908_            455.2   read control: OR3, OR2, INV, AND4, OAI21
+   _139716_, _139717_              582.7   read enable
+   place16885/76/75 (BUFx6f x3)    705.1   read enable to 159 data bits
+   _140878_/Y (OR3x1)              794.6   10 fF wire, 156 ps slew
+   _140879_/Y (OA21x2)             863.9   read_data[98]/D
+   required                        798.9   slack -65.0
+
+Seventeen stages stand between the synchronized reset and the FIFO
+read-data register, because the read enable that selects the 159-bit
+FIFO word includes the reset term. The read-data register needs no reset
+itself. If the beat reader loads ``read_data`` on a read enable without
+the reset term, and keeps the reset only on ``read_valid`` and the read
+pointer, the reset branch (about 190 ps) leaves the path. Repair at
+placement closes it by sizing and Vt swaps alone.
+
+The next paths are the bank read (SRAM ``rd_out`` through the 64-to-1 bit
+select into ``read_bit`` of banks 14 and 11, east leg, -60 ps) and the
+grant-to-address path into ``addr_in`` of banks 10 and 15 (-1 ps after
+repair). Both lie in the east-leg block, the farthest from the crossbar.
+
+Without timing-driven placement
+-------------------------------
+
+A run with ``GPL_TIMING_DRIVEN=0`` placed in 99 s instead of 318 s, but
+ended detailed placement at -533 ps with 3,144 failing endpoints and a
+weighted congestion of 1.49. It was stopped during repair, and the flow
+keeps timing-driven placement.
+
+Not checked
+-----------
+
+Clocks are ideal. No clock tree, routing or extraction has run, so hold
+and the insertion-delay and skew targets are not judged here. The SRAMs
+have only a typical view, so their timing carries a 10% derate and is an
+estimate.
