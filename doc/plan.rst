@@ -178,6 +178,370 @@ A table write or probe from the register file is held in a pending register
 for its bank. It takes the bank's next pick cycle ahead of every lookup,
 and its completion is returned to the register file.
 
+Queueing study
+--------------
+
+The queueing model (``model/queueing.py``) follows the beat FIFO, the read
+and hash stages and the conflict window cycle by cycle. Beats are written on
+``lclk`` at line rate. The write pointer reaches the read side after two
+``pclk`` edges plus the phase, and the read pointer reaches the write side
+after two ``lclk`` edges plus the phase. The read stage takes the FIFO head
+while it can pass its beat on, and the hash register issues only in a cycle
+that starts with a free slot. Issue keeps one lookup for each distinct
+address, each bank grants its oldest slot's lowest pending lane, a hit is
+back four cycles after its grant, and the oldest slot retires once all its
+lookups are back. ``retire_ready`` is held high. A gap-marked start that
+closes a packet sends its closing candidate through the window first.
+
+Each configuration runs 1,000,000 beats of random payload, hashed with the
+H3 hash and 18 random seeds. It runs once as unmasked beats (16 lookups a
+beat before merging) and once as packets of 64 to 1518 bytes with the start
+and end lanes masked (15.8 lookups a beat). ``lclk`` runs 100 ppm fast
+against ``pclk``, so that the phase between the clocks sweeps through every
+value in a run. A second run of each row never lets the FIFO go empty and
+gives the highest rate that the window sustains.
+
+Run the study with ``make -f model/model.mk queueing``, which runs
+``python3 model/queueing.py --beats 1000000 --seed 1 --jobs 4 --out
+build/model/queueing.json`` in about two minutes on four processes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Traffic
+     - W
+     - L
+     - Slots
+     - Peak seen by reader
+     - Peak seen by writer
+     - Writer 99.999%
+     - Lost at 8
+     - Lost at 16
+     - Lost at 32
+     - ``pclk`` per beat, saturated
+   * - beats
+     - 2
+     - 6
+     - 8
+     - 9
+     - 12
+     - 10
+     - 125
+     - 0
+     - 0
+     - 1.406
+   * - packets
+     - 2
+     - 6
+     - 8
+     - 8
+     - 10
+     - 10
+     - 2198
+     - 0
+     - 0
+     - 1.396
+   * - beats
+     - 4
+     - 6
+     - 10
+     - 6
+     - 8
+     - 7
+     - 2
+     - 0
+     - 0
+     - 1.294
+   * - packets
+     - 4
+     - 6
+     - 10
+     - 5
+     - 7
+     - 7
+     - 0
+     - 0
+     - 0
+     - 1.285
+   * - beats
+     - 8
+     - 6
+     - 14
+     - 2
+     - 4
+     - 4
+     - 0
+     - 0
+     - 0
+     - 1.187
+   * - packets
+     - 8
+     - 6
+     - 14
+     - 1
+     - 4
+     - 4
+     - 0
+     - 0
+     - 0
+     - 1.177
+   * - beats
+     - 2
+     - 7
+     - 9
+     - 9
+     - 11
+     - 9
+     - 50
+     - 0
+     - 0
+     - 1.387
+   * - packets
+     - 2
+     - 7
+     - 9
+     - 7
+     - 10
+     - 9
+     - 1078
+     - 0
+     - 0
+     - 1.378
+   * - beats
+     - 2
+     - 7
+     - 8
+     - 17
+     - 19
+     - 18
+     - 1171
+     - 16
+     - 0
+     - 1.465
+   * - packets
+     - 2
+     - 7
+     - 8
+     - 18
+     - 20
+     - 19
+     - 13752
+     - 34
+     - 0
+     - 1.457
+
+The peaks are in FIFO entries. The reader sees the entries whose write
+pointer has reached ``pclk``, and the writer sees every entry whose read has
+not yet reached ``lclk``. A beat is lost when the writer sees as many entries
+as the FIFO holds, so the depth must exceed the writer's peak. The lost
+columns count beats lost and discarded, and in the packet runs a loss
+discards the rest of its packet. Line rate needs 1.5 ``pclk`` cycles per
+beat, so the last column gives the margin of each configuration.
+
+The writer sees more entries than the reader because of the two
+synchronizers. A write reaches the reader 2 to 3 ``pclk`` cycles later, so
+at most 2 written beats are hidden from it. A read reaches the writer 2 to 3
+``lclk`` cycles (3 to 4.5 ``pclk`` cycles) later, which hides 2 or 3 reads at
+line rate and up to 4 while the reader drains a backlog at one beat a cycle.
+The measured difference at the peak is 2 or 3 entries, and the writer's
+column already contains it.
+
+The FIFO should keep 16 entries. At the chosen ``REORDER_DEPTH`` of 2 the
+writer sees at most 12 entries, so 16 entries leave 3 entries beyond the
+peak, and 8 entries lose beats at W = 2 and W = 4. The L = 7 rows show the
+sensitivity to one more stage inside the issue-to-retire loop. When the slot
+count follows it (9 slots), the peak stays at 11. When it does not (8
+slots), the window keeps only 2.4% above line rate, the writer's peak rises
+to 20, and 16 entries lose beats.
+
+Payload with a short period is the exception that the specification
+accepts. Every middle beat of a 1500-byte packet of a 4-byte pattern holds
+the same 4 n-grams, so it issues 4 lookups after merging. When two of them
+fall in one bank, that bank needs 2 cycles a beat against 1.5, and the
+packet loses beats. The runs below place that packet between 40 random
+packets on each side, at line rate, with a 16-entry FIFO and a new seed set
+in each trial.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pattern
+     - Slots
+     - Seed sets
+     - Two addresses on one bank
+     - Sets that lost beats
+     - Beats lost (min, mean, max)
+   * - ``47 45 54 20`` (4 bytes)
+     - 8
+     - 200
+     - 76
+     - 76
+     - 18, 21.4, 53
+   * - ``47 45 54 20`` (4 bytes)
+     - 10
+     - 200
+     - 73
+     - 73
+     - 11, 24.4, 98
+   * - ``0d 0a`` (2 bytes)
+     - 8
+     - 200
+     - 12
+     - 12
+     - 18, 20.0, 25
+   * - ``0d 0a`` (2 bytes)
+     - 10
+     - 200
+     - 13
+     - 13
+     - 11, 37.0, 101
+
+A 4-byte pattern puts two of its addresses on one bank for about one seed
+set in three, and a 2-byte pattern for about one in sixteen. Every such
+set lost beats, and no other set lost any. With more slots the window takes
+more of the periodic packet, and the loss can move into the next random
+packet, where discarding to its next start costs up to a whole packet.
+
+All figures in this section are model estimates. They come from the cycle
+model and not from the RTL, and the testbench workload run measures the
+throughput of the design itself.
+
+Protocol models
+---------------
+
+Two Murphi models in ``model/murphi`` check the ordering rules of the
+conflict window and the hand-off. Run them with ``make -f model/model.mk
+model``, which generates each verifier with rumur, compiles it with ``cc -O2
+-mcx16`` and runs it on four threads within a five-minute limit. They are
+not part of CI. ``make -f model/model.mk model-counterexamples`` builds each
+model without one of the rules below and requires the error that the rule
+prevents.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - Size
+     - Covers
+   * - ``window_messages.m``
+     - 2 lanes, 2 banks, 2 slots, 3 addresses, a one-entry queue, 2 credits
+     - request, grant, table write or probe, return, retire, candidate and
+       credit as messages with any delay
+   * - ``window_pipeline.m``
+     - 2 lanes, 2 banks, 3 slots, 3 addresses
+     - the read stage, hash register, issue, request store, request
+       bitmaps, pick, grant register, SRAM access, hit register, return,
+       retire and the registered free slot count, cycle by cycle
+
+Bank 0 holds addresses 0 and 1 and bank 1 holds address 2, so two lanes of
+one beat can merge, meet on one bank, or use both banks. Table writes go to
+address 0, and the other addresses stay zero. Idle fields (a free slot, an
+empty stage, a granted request store entry) are undefined.
+
+Both models check the following.
+
+- Slot ownership: issue asserts that its slot is free and that no request,
+  grant, SRAM access or return refers to it.
+- Hit data: every return carries the table bit as of its grant. A table
+  write changes the bit at its grant, and a lookup granted later reads the
+  new value.
+- Order: slots retire in issue order, and in the message model candidates
+  reach the receiver in the order in which they were formed.
+- Hand-off: a word is sent only while the uncredited count is below the
+  limit, the receiver never holds more words than credits, and no credit
+  arrives while nothing is uncredited.
+- Unexpected messages: a return for a free slot or for a lane with no
+  lookup, and a table completion with no request, are errors.
+- Deadlock: in every state with work in flight, some rule can move it
+  forward, and a bank with requests grants one in every pick.
+
+The pipeline model keeps every stage from issue to retire, so L = 6, and
+its 3 slots stand for ``REORDER_DEPTH + L``. No W fits that count, so the
+window runs below line rate and the hash register holds beats most of the
+time, which is the case that the hold rule must get right. The checks do
+not depend on the slot count, and the queueing study gives the throughput.
+
+The models leave out the following. Neither covers resets, ``ENABLE``,
+packet framing, closing candidates or changes of ``HANDOFF_CREDITS``. The
+message model has 2 slots, because a 3-slot version with a two-entry queue
+passed 180 million states without finishing in ten minutes, and the
+pipeline model covers 3 slots. Its queue of one entry, with one read in flight and the read stage,
+stands for the two queue SRAMs and the write buffer, and it leaves out the
+output register. The pipeline model leaves out probes, the candidate queue
+and the hand-off, and ``retire_ready`` is a free input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Model
+     - States
+     - Rules fired
+     - Time
+     - Result
+   * - ``window_messages.m``
+     - 19,388,928
+     - 95,657,856
+     - 59 s
+     - no error
+   * - ``window_pipeline.m``
+     - 11,019,624
+     - 57,284,394
+     - 186 s
+     - no error
+
+Writing the models settled three rules that the RTL and the testbench must
+follow.
+
+1. The conflict window takes a held ``table_request`` once. It sets a flag
+   when it latches the request into the bank's pending register and clears
+   the flag only in a cycle in which ``table_request`` is low. Without the
+   flag, the request is latched again while it waits for ``table_done``, the
+   write is performed twice, and the second ``table_done`` arrives with no
+   request or acknowledges the next one before it is performed.
+2. ``table_request`` stays low for at least one cycle between two requests.
+   Otherwise the flag of rule 1 is never cleared, and the next request is
+   never taken (a deadlock of the register port).
+3. The queue bypass waits while a queue SRAM read is in flight. Otherwise a
+   new candidate passes the one being read and leaves ahead of it, as the
+   design review found.
+
+The models also rely on the following, which the specification states or
+the RTL must keep. ``table_done`` pulses after the SRAM access of the write
+or probe, and a probe returns the bit as of its grant. A slot accepts a
+return from every bank in one cycle. The oldest slot is found
+from the retire pointer, not from the slot number. A beat with no lookup
+takes a slot and retires as soon as it is the oldest.
+
+Each counterexample is a testbench case.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule removed
+     - Shortest failure
+     - Testbench case
+   * - 1, pipeline model
+     - the request is latched in cycle 1, granted in cycle 2 and latched
+       again in the same cycle, and the second completion in cycle 6 finds
+       no request
+     - a ``TABLE_DATA_HI`` write followed at once by a ``PROBE`` of a bit of
+       that word, in both orders of value, checking the probe result and one
+       acknowledge each
+   * - 1, message model
+     - the write is latched, granted and written, latched again before its
+       completion, and the second completion finds no request
+     - as above, with lookups of that bank in flight
+   * - 2
+     - the next request rises as the first completes, and it is never taken
+     - back-to-back table accesses at the shortest spacing that the
+       register bridge allows, each acknowledged
+   * - 3
+     - candidate 0 takes the bypass, candidate 1 is queued and its read is
+       in flight when candidate 2 retires, and 2 is sent before 1
+     - three beats with hits that retire in consecutive cycles after a
+       stall, with ``ho_credit`` withheld and then returned, checking that
+       the candidates leave in beat order
+
 Candidate queue and hand-off
 ----------------------------
 

@@ -170,8 +170,8 @@ def simulate(traffic: Traffic, slots: int, loop: int, depth=None, saturate=False
     issued = 0
     retired = 0
     items = 0
-    c1 = c2 = c3 = EMPTY
-    held = EMPTY
+    read = EMPTY
+    hashed = EMPTY
 
     writer_view = [0] * 64
     stored = [0] * 64
@@ -230,38 +230,35 @@ def simulate(traffic: Traffic, slots: int, loop: int, depth=None, saturate=False
         if retired < issued and outstanding[retired % slots] == 0:
             retired += 1
 
-        # Issue the beat in cycle 3
-        if c3 != EMPTY:
-            if free < 1:
-                raise RuntimeError(f"issue found no free slot in cycle {cycle}")
+        # Issue from the hash register in a cycle that starts with a free slot
+        hash_ready = hashed == EMPTY or free > 0
+        if hashed != EMPTY and free > 0:
             slot = issued % slots
             issued += 1
-            if c3 == CLOSING:
+            if hashed == CLOSING:
                 outstanding[slot] = 0
             else:
-                outstanding[slot] = totals[c3]
-                for k in range(first[c3], first[c3 + 1]):
+                outstanding[slot] = totals[hashed]
+                for k in range(first[hashed], first[hashed + 1]):
                     queues[banks[k]].append([slot, counts[k]])
 
-        # Read while the free slots exceed the beats read and not yet issued
-        in_flight = (c1 != EMPTY) + (c2 != EMPTY) + (c3 != EMPTY)
+        # Read into the read stage while it can pass its beat on
         new = EMPTY
-        if free > in_flight:
-            if held != EMPTY:
-                new = held
-                held = EMPTY
-            elif saturate:
+        if read == EMPTY or hash_ready:
+            if saturate:
                 if arrived < beats:
                     new = arrived
                     arrived += 1
             elif fifo and fifo[0][1] <= cycle:
-                beat, _, marked = fifo.popleft()
-                # Seen by the writer after two lclk edges plus phase
-                read_seen_edge.append(math.floor((cycle + 1 - phase) / lclk_period) + 3)
+                beat, _, marked = fifo[0]
                 if marked and packet_open:
+                    # The closing candidate goes out while the start stays in the FIFO
                     new = CLOSING
-                    held = beat
+                    packet_open = False
                 else:
+                    fifo.popleft()
+                    # Seen by the writer after two lclk edges plus phase
+                    read_seen_edge.append(math.floor((cycle + 1 - phase) / lclk_period) + 3)
                     new = beat
         if new >= 0:
             items += 1
@@ -285,11 +282,16 @@ def simulate(traffic: Traffic, slots: int, loop: int, depth=None, saturate=False
             stored[waiting] += 1
             visible[waiting - hidden] += 1
 
-        c3, c2, c1 = c2, c1, new
+        # Advance the read and hash stages, or hold them
+        if hash_ready:
+            hashed = read
+            read = new
+        elif read == EMPTY:
+            read = new
         cycle += 1
 
-        done = arrived >= beats and not fifo and held == EMPTY
-        if done and c1 == EMPTY and c2 == EMPTY and c3 == EMPTY and retired == issued:
+        done = arrived >= beats and not fifo
+        if done and read == EMPTY and hashed == EMPTY and retired == issued:
             break
     else:
         raise RuntimeError(f"{traffic.name} did not drain in {limit} cycles")
@@ -343,14 +345,9 @@ def configurations():
     yield 4, 6, 10
     yield 8, 6, 14
     yield 2, 7, 9
-    yield 2, 7, 8
 
-    # Slots counted from the read decision, three cycles ahead of issue
-    yield 2, 6, 11
-    yield 4, 6, 13
-    yield 8, 6, 17
-    yield 2, 7, 11
-    yield 2, 7, 12
+    # A stage added inside the loop without a slot for it
+    yield 2, 7, 8
 
 
 def summarize(results: list) -> dict:
@@ -455,7 +452,7 @@ def main(argv=None) -> int:
         results = pool.map(worker, jobs, chunksize=1)
 
     summary = summarize(results)
-    summary["periodic"] = periodic_study(generator, args.trials, 4, (10, 13), depth=16)
+    summary["periodic"] = periodic_study(generator, args.trials, 2, (8, 10), depth=16)
     summary["command"] = " ".join(["python3", "model/queueing.py"] + (argv if argv is not None else sys.argv[1:]))
     summary["seeds"] = seeds
 

@@ -57,9 +57,9 @@ def test_masks_and_merging():
     assert traffic.totals[1] == 12
 
 
-@pytest.mark.parametrize("slots, expected", [(6, 1.5), (8, 9 / 8), (9, 1.0), (12, 1.0)])
+@pytest.mark.parametrize("slots, expected", [(4, 1.5), (5, 1.2), (6, 1.0), (9, 1.0)])
 def test_conflict_free_slot_loop(slots, expected):
-    # The reader holds a slot from its read decision until the retire is seen, 9 cycles
+    # A slot comes back 6 cycles after its issue, and held beats wait outside the loop
     result = queueing.simulate(spread_traffic(6000), slots, 6, saturate=True)
     assert result["cycles"] / result["beats"] == pytest.approx(expected, rel=2e-3)
 
@@ -71,17 +71,17 @@ def test_single_bank_serves_one_a_cycle():
 
 def test_longer_loop_needs_a_slot_more():
     result = queueing.simulate(spread_traffic(6000), 6, 7, saturate=True)
-    assert result["cycles"] / result["beats"] == pytest.approx(10 / 6, rel=2e-3)
+    assert result["cycles"] / result["beats"] == pytest.approx(7 / 6, rel=2e-3)
 
 
 def test_line_rate_without_conflicts():
-    result = queueing.simulate(spread_traffic(30000), 6, 6, depth=8)
+    result = queueing.simulate(spread_traffic(30000), 5, 6, depth=8)
     assert result["dropped"] == 0
     assert result["cycles"] / result["beats"] == pytest.approx(1.5, rel=1e-3)
 
 
 def test_too_few_slots_lose_beats():
-    result = queueing.simulate(spread_traffic(30000), 5, 6, depth=16)
+    result = queueing.simulate(spread_traffic(30000), 3, 6, depth=16)
     assert result["dropped"] > 1000
 
 
