@@ -323,7 +323,7 @@ def percentile(histogram: list, fraction: float) -> int:
     return len(histogram) - 1
 
 
-# Worker state shared by fork
+# Traffic that the workers inherit at fork
 TRAFFIC = {}
 
 
