@@ -44,8 +44,22 @@ module beat_reader (
     // Read only when the read stage can pass its beat on
     logic room;
 
-    assign room        = ~read_valid | hash_ready;
-    assign reader_busy = read_valid;
+    assign room = ~read_valid | hash_ready;
+
+    // Stay busy for the first cycle of a beat in the hash register, because
+    // the conflict window registers its empty flag and sees the beat a cycle
+    // later.
+    logic handed_on;
+
+    always_ff @(posedge pclk) begin
+        if (prst) begin
+            handed_on <= 1'b0;
+        end else begin
+            handed_on <= read_valid & hash_ready;
+        end
+    end
+
+    assign reader_busy = read_valid | handed_on;
 
     // Decide what the head entry does. A start with a gap mark while a
     // packet is open stays in the FIFO for one cycle, while the closing
