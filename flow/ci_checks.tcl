@@ -59,7 +59,8 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
 puts "ci: checked [llength $macros] macros"
 
 # Check legality once detailed placement has run
-if {$timing && [catch {check_placement -verbose} message]} {
+set legal [string match *3_place.odb $::env(PFE_PLACED)]
+if {$timing && $legal && [catch {check_placement -verbose} message]} {
     lappend failures "placement is not legal: $message"
 }
 

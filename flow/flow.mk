@@ -1,6 +1,7 @@
 # Pollock-PFE physical flow
 
-PFE_ROOT      ?= $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+PFE_FLOW_DIR  := $(dir $(lastword $(MAKEFILE_LIST)))
+PFE_ROOT      ?= $(abspath $(PFE_FLOW_DIR)/..)
 FLOW_HOME     ?= /opt/orfs/flow
 PFE_WORK      ?= $(PFE_ROOT)/build/flow
 PFE_BUILD     ?= $(PFE_WORK)/pfe/$(PFE_VARIANT)
@@ -26,7 +27,7 @@ PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(PFE_DONT_USE)' \
 	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)') $(PFE_ORFS_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place ci-place flow-clean-place
+.PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image ci-place ci-global-checks ci-legal-checks ci-early
 
 $(PFE_BUILD)/floorplan.mk: $(PFE_ROOT)/flow/floorplan.py
 	@mkdir -p $(PFE_BUILD)
@@ -42,19 +43,31 @@ flow-place: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) place
 
 # CI placement and its checks
-# Global placement lets cells spill over the notch edges, so the checks
-# read the database after detailed placement.
+# Once global placement is done, its constraint, supply and early sign-off
+# checks run beside detailed placement, whose legal database is held to
+# the floorplan and scan targets. Global placement leaves cells in the
+# notch, which has no rows, so the floorplan check waits for legalization.
+PFE_GP_ODB     = $(PFE_RESULTS)/3_3_place_gp.odb
 PFE_PLACED_ODB = $(PFE_RESULTS)/3_place.odb
-PFE_CI_LOG = $(PFE_LOGS)/ci_checks.log
+PFE_FLOW_MK    = $(PFE_ROOT)/flow/flow.mk
 
 ci-place: $(PFE_BUILD)/floorplan.mk
-	$(PFE_ORFS) place
+	$(PFE_ORFS) $(PFE_GP_ODB)
+	$(MAKE) --no-print-directory -f $(PFE_FLOW_MK) -j2 ci-global-checks ci-legal-checks
+
+ci-global-checks:
 	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_grid \
 		PFE_PLACED=$(PFE_RESULTS)/2_floorplan.odb PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc PFE_GRID_ONLY=1
 	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_checks \
-		PFE_PLACED=$(PFE_PLACED_ODB) PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc
-	@if grep -E "unconstrained endpoints|unclocked register|combinational loops| not found\.$$" $(PFE_CI_LOG); then \
+		PFE_PLACED=$(PFE_GP_ODB) PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc
+	@if grep -E "unconstrained endpoints|unclocked register|combinational loops| not found\.$$" $(PFE_LOGS)/ci_checks.log; then \
 		echo "ci-place: the constraints leave endpoints unchecked or name objects that do not exist"; exit 1; fi
+	cd $(PFE_ROOT) && signoff run signoff/pollock_pfe.toml --early $(PFE_GP_ODB)
+
+ci-legal-checks:
+	$(PFE_ORFS) place
+	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/ci_checks.tcl RUN_LOG_NAME_STEM=ci_legal \
+		PFE_PLACED=$(PFE_PLACED_ODB) PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc
 	$(PFE_PYTHON) $(PFE_ROOT)/scripts/check_floorplan.py --plan $(PFE_BUILD)/floorplan.json \
 		--floorplan $(PFE_RESULTS)/2_floorplan.odb --placed $(PFE_PLACED_ODB) \
 		--chains $(PFE_RESULTS)/scan_chains.txt --config $(PFE_ROOT)/flow/config.mk

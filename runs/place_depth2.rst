@@ -73,6 +73,15 @@ ended detailed placement at -533 ps with 3,144 failing endpoints and a
 weighted congestion of 1.49. It was stopped during repair, and the flow
 keeps timing-driven placement.
 
+Without routability-driven placement
+------------------------------------
+
+A run with ``GPL_ROUTABILITY_DRIVEN=0`` placed in 246 s and ended
+detailed placement at -60.3 ps (TNS -452 ps), close to the stock run.
+Without it the placer gives no congestion estimate and does not spread
+cells away from the crowded crossbar, so the flow keeps it until global
+routing can compare the two.
+
 Not checked
 -----------
 
@@ -80,3 +89,11 @@ Clocks are ideal. No clock tree, routing or extraction has run, so hold
 and the insertion-delay and skew targets are not judged here. The SRAMs
 have only a typical view, so their timing carries a 10% derate and is an
 estimate.
+
+Picture
+-------
+
+``runs/placed.png`` shows the detailed placement of this run, drawn by
+``make -f flow/flow.mk flow-image`` (``flow/layout_image.py``): cell
+density in blue, the SRAMs in grey, and the notch at the northeast corner
+left empty.
