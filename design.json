@@ -91,7 +91,8 @@
       "+test=registers +seed=5",
       "+test=queue +seed=6",
       "+test=resets +seed=7",
-      "+test=sweep +seed=8"
+      "+test=sweep +seed=8",
+      "+test=modes +seed=9"
     ]
   },
   "spec": "doc/plan.rst",

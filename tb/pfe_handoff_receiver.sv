@@ -33,6 +33,7 @@ module pfe_handoff_receiver (
     int     edges_in_reset = 0;
     bit     reset_seen = 1'b0;
     int     idle_cycles = 0;
+    int     streak = 0;
     int     open_cycles = 0;
     bit     word_sent = 1'b0;
     logic [63:0] last_word = '0;
@@ -103,6 +104,7 @@ module pfe_handoff_receiver (
                 bench_fail($sformatf("link idle for %0d cycles with %0d words uncredited, HANDOFF_CREDITS %0d and %0d candidates held",
                                      open_cycles, outstanding, limit, backlog));
             idle_cycles = (armed && ho_valid) ? 0 : idle_cycles + 1;
+            streak = (armed && ho_valid) ? streak + 1 : 0;
 
             // Pick this cycle's credit
             if (reset_seen && credit_after_reset) begin

@@ -983,3 +983,115 @@
             check_counters("sweep, traffic after overlapping resets");
         end
     endtask
+
+    // Hold shift with tclk low. The bench gives no tclk edges, because the scan chains
+    // are inserted in the netlist and the RTL has nothing to shift.
+    task automatic hold_shift(int cycles);
+        repeat (cycles) begin
+            scan_in = 8'(random.word());
+            #10.0;
+        end
+    endtask
+
+    // Capture in one domain; the hand-off outputs may change only on its pulses
+    task automatic capture(bit pclk_domain, output int changes);
+        logic [64:0] link;
+        logic [32:0] port;
+        realtime stop;
+        link = {ho_valid, ho_data};
+        port = {reg_ack, reg_rdata};
+        changes = 0;
+        scan_en = 1'b0;
+        stop = $realtime + 30.0;
+        while ($realtime < stop) begin
+            @(negedge pclk);
+            if ({ho_valid, ho_data} !== link) begin
+                changes++;
+                link = {ho_valid, ho_data};
+            end
+            if ({reg_ack, reg_rdata} !== port)
+                bench_fail($sformatf("reg_ack or reg_rdata changed during a %s capture", pclk_domain ? "pclk" : "lclk"));
+        end
+        scan_en = 1'b1;
+        #25.0;
+    endtask
+
+    // Shift, a capture in each domain, and the joint reset that follows them
+    task automatic test_modes();
+        int changes;
+        int backlog;
+        note("modes: table rows 0 of every bank, every bit set");
+        set_up(8'h00, 1'b0, 100);
+        u_receiver.delay = 0;
+
+        // Queue a backlog, then let the link stream it
+        u_receiver.hold = 1'b1;
+        push_packet(400, 0, 0);
+        u_ingress.drain();
+        repeat (200)
+            @(negedge pclk);
+        backlog = candidates_of(board.queue[board.queue.size() - 1]) - int'(u_receiver.received);
+        note($sformatf("modes: %0d candidates held with credits withheld", backlog));
+        set_enable(1'b0);
+        write_credits(255);
+        do
+            @(negedge pclk);
+        while (u_receiver.streak < 10);
+        backlog = backlog - int'(u_receiver.streak);
+        if (backlog < 20)
+            bench_fail($sformatf("bench error: only %0d candidates left to stream", backlog));
+
+        // Enter shift while tclk is low; the link is frozen from here
+        note($sformatf("modes: entering shift with the link streaming, %0d words sent in a row", u_receiver.streak));
+        u_receiver.armed = 1'b0;
+        u_registers.armed = 1'b0;
+        checks_armed = 1'b0;
+        test_capture_sel = 1'b1;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        #25.0;
+
+        // Capture pclk; a streaming link sends one word on each of the two pulses
+        capture(1'b1, changes);
+        note($sformatf("modes: pclk capture changed the hand-off outputs %0d times", changes));
+        if (changes != 2)
+            bench_fail($sformatf("modes: pclk capture changed the hand-off outputs %0d times, expected 2", changes));
+
+        // Shift, then capture lclk; pclk and rclk hold
+        hold_shift(3);
+        test_capture_sel = 1'b0;
+        #25.0;
+        capture(1'b0, changes);
+        note($sformatf("modes: lclk capture changed the hand-off outputs %0d times", changes));
+        if (changes != 0)
+            bench_fail($sformatf("modes: lclk capture changed the hand-off outputs %0d times", changes));
+        hold_shift(2);
+
+        // Leave test mode and start again from a joint reset
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        #20.0;
+        lrst_n = 1'b0;
+        prst_n = 1'b0;
+        rrst_n = 1'b0;
+        #(48.0 * pclk_period + 0.05);
+        u_receiver.hold = 1'b0;
+        lrst_n = 1'b1;
+        prst_n = 1'b1;
+        rrst_n = 1'b1;
+        repeat (4)
+            @(posedge rclk);
+        u_receiver.armed = 1'b1;
+        u_registers.armed = 1'b1;
+        checks_armed = 1'b1;
+        note("modes: functional again after the joint reset");
+        expect_status(32'h2, "modes, after the joint reset");
+        check_register_model("modes, after the joint reset");
+        check_counters("modes, after the joint reset");
+
+        set_up(8'h00, 1'b0, 50);
+        u_receiver.delay = 1;
+        void'(push_traffic(300, 12, 0, 5, 10));
+        settle("modes, traffic after the joint reset");
+        check_counters("modes, traffic after the joint reset");
+    endtask

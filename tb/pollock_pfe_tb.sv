@@ -33,6 +33,10 @@ module pollock_pfe_tb;
     logic [31:0]  reg_wdata;
     logic         reg_ack;
     logic [31:0]  reg_rdata;
+    logic         test_mode = 1'b0;
+    logic         scan_en = 1'b0;
+    logic         test_capture_sel = 1'b0;
+    logic [7:0]   scan_in = '0;
     logic [7:0]   scan_out;
 
     pollock_pfe dut (
@@ -58,10 +62,10 @@ module pollock_pfe_tb;
         .reg_ack          (reg_ack),
         .reg_rdata        (reg_rdata),
         .tclk             (tclk),
-        .test_mode        (1'b0),
-        .scan_en          (1'b0),
-        .test_capture_sel (1'b0),
-        .scan_in          (8'h00),
+        .test_mode        (test_mode),
+        .scan_en          (scan_en),
+        .test_capture_sel (test_capture_sel),
+        .scan_in          (scan_in),
         .scan_out         (scan_out)
     );
 
@@ -437,6 +441,10 @@ module pollock_pfe_tb;
     task automatic write_credits(int limit);
         if (enable_model)
             bench_fail("bench error: HANDOFF_CREDITS written while enabled");
+
+        // Allow the higher limit while the write is in flight
+        if (limit > credit_limit)
+            u_receiver.limit = limit;
         u_registers.write(REG_HANDOFF_CREDITS, 32'(limit));
         credit_limit = limit;
         u_receiver.limit = limit;
@@ -721,6 +729,7 @@ module pollock_pfe_tb;
             "queue":     test_queue();
             "resets":    test_resets();
             "sweep":     test_sweep();
+            "modes":     test_modes();
             default:     bench_fail($sformatf("unknown test %s", test_name));
         endcase
         note($sformatf("test %s done, %0d words checked, %0d packets made", test_name, board.matched_words, packets_made));
