@@ -513,6 +513,13 @@
                 void'(push_traffic(40, 3, 0, 30, 50));
                 settle($sformatf("queue, bypass with HANDOFF_CREDITS %0d and credit delay %0d", limit, delay));
             end
+
+            // Return credits at random, so that some come just after a candidate is buffered
+            u_receiver.delay = 0;
+            u_receiver.stall_percent = 40;
+            void'(push_traffic(80, 3, 0, 30, 50));
+            settle($sformatf("queue, random credits with HANDOFF_CREDITS %0d", limit));
+            u_receiver.stall_percent = 0;
         end
         note("queue: bypass cases done");
         check_counters("queue, credit limits");
