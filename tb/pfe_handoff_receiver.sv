@@ -62,7 +62,8 @@ module pfe_handoff_receiver (
         cycle++;
         credit = 1'b0;
         if (!prst_n) begin
-            // Reset the receiver with the link; a word launched on the first three edges is still a word
+            // Reset the receiver with the link. A word launched on the first three edges of the
+            // reset is still a word, and the edge of an output is the edge that launches it.
             reset_seen = 1'b1;
             outstanding = 0;
             open_cycles = 0;

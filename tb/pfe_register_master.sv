@@ -36,7 +36,8 @@ module pfe_register_master (
         reg_wdata = '0;
     end
 
-    // Protocol checks on the acknowledge; rrst_n takes effect on the third rclk edge
+    // Check the acknowledge. rrst_n takes effect on the third rclk edge after it falls, so
+    // reg_ack may still be launched on that edge and on no later one.
     always @(negedge rclk) begin
         cycle++;
         if (armed && edges_in_reset > 3 && reg_ack)

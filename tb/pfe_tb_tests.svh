@@ -486,7 +486,7 @@
                     @(negedge pclk);
             end
 
-            // Words sent and not credited leave the block idle
+            // Uncredited words do not clear STATUS idle
             u_receiver.hold = 1'b1;
             base = int'(u_receiver.received);
             u_ingress.push(1'b1, 1'b1, 4'h0, new_flow(), random.beat_data());

@@ -305,8 +305,9 @@ module pollock_pfe_tb;
         end
     endfunction
 
-    // A beat on one of the three edges after lrst_n falls may be taken or refused, so
-    // every beat of that window is optional and a start there may not close the packet
+    // A beat on one of the three edges after lrst_n falls may be taken or refused. The bench
+    // takes the beats accepted there to be the first ones of that window, so each beat of it
+    // is optional, and a start there may or may not close the packet before it.
     function automatic void ingress_beat(logic sop, logic eop, logic [3:0] empty, logic [23:0] flow,
                                          logic [127:0] data, realtime sampled, bit window);
         if (!lrst_n && !window)
