@@ -30,7 +30,9 @@ clock gates in, ideal clocks, placement parasitics) by
      - +38.3
      - 26,157
 
-rclk (+4,266 ps) and tclk (+992 ps) have ample margin. Global placement
+rclk (+4,266 ps) and tclk (+992 ps) have ample margin. The placed
+design holds 93,784 cells besides taps and SRAMs, of which 10.0% are SLVT
+(16.0% after synthesis), 68.0% RVT and 22.0% LVT. Global placement
 ended with a weighted routing congestion of 1.15 and 5.7% of the tiles
 over capacity in its own estimate. ``check_placement`` found no
 violation. A first run without the rail and tie-cell fixes gave -99.6 ps
