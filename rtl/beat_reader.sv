@@ -72,9 +72,14 @@ module beat_reader (
     logic emit_beat;
     logic emit;
 
+    logic gap_start;
+    logic take;
+
+    assign gap_start     = entry_sop & (entry_loss | entry_truncated) & packet_open;
+    assign take          = fifo_ready & room & ~gap_start;
     assign active        = fifo_ready & room & ~prst;
-    assign closing       = active & entry_sop & (entry_loss | entry_truncated) & packet_open;
-    assign fifo_read     = active & ~closing;
+    assign closing       = active & gap_start;
+    assign fifo_read     = take & ~prst;
     assign start         = fifo_read & entry_sop;
     assign accept_start  = start & enable;
     assign continue_beat = fifo_read & ~entry_sop & packet_open;
@@ -114,9 +119,11 @@ module beat_reader (
         end
     end
 
-    // Beat data and the last three bytes of the beat before it
+    // Beat data and the last three bytes of the beat before it. The load
+    // leaves out the reset, which only read_valid needs, to keep the reset
+    // tree off the enable of these 152 flops.
     always_ff @(posedge pclk) begin
-        if (fifo_read) begin
+        if (take) begin
             read_data     <= entry_data;
             read_previous <= read_data[127:104];
         end
