@@ -31,6 +31,7 @@ export ADDER_MAP_FILE     =
 export SYNTH_ARGS         = -noabc
 export ABC_AREA           = 0
 export SYNTH_CANONICALIZE_TCL = $(PFE_ROOT)/flow/synth_keep.tcl
+export ABC_CLOCK_PERIOD_IN_PS = 853
 
 # Floorplan
 export FOOTPRINT_TCL      = $(PFE_BUILD)/floorplan.tcl
@@ -38,7 +39,6 @@ export MACRO_PLACEMENT_TCL = $(PFE_BUILD)/macros.tcl
 -include $(PFE_BUILD)/floorplan.mk
 export POST_FLOORPLAN_TCL = $(PFE_ROOT)/flow/floorplan_done.tcl
 export PDN_TCL            = $(PFE_ROOT)/flow/pdn.tcl
-export MACRO_PLACE_HALO   = 4 4
 export MACRO_ROWS_HALO_X  = 1
 export MACRO_ROWS_HALO_Y  = 1
 export MIN_ROUTING_LAYER  = M2
@@ -52,5 +52,10 @@ export PFE_SCAN_ORDER     = $(RESULTS_DIR)/scan_chains.txt
 
 # Timing repair
 export HOLD_SLACK_MARGIN  = 10
+
+# test_mode selects clocks ahead of the port budgets' reference pins, where
+# the stock metrics' report_checks -from never ends.
 export SKIP_REPORT_METRICS ?= 1
-export ABC_CLOCK_PERIOD_IN_PS = 853
+
+# Final report
+export PRE_FINAL_REPORT_TCL = $(PFE_ROOT)/flow/layer_rc.tcl
