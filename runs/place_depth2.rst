@@ -55,12 +55,19 @@ and ends on the beat reader's read-data register::
    required                        798.9   slack -65.0
 
 Seventeen stages stand between the synchronized reset and the FIFO
-read-data register, because the read enable that selects the 159-bit
-FIFO word includes the reset term. The read-data register needs no reset
-itself. If the beat reader loads ``read_data`` on a read enable without
-the reset term, and keeps the reset only on ``read_valid`` and the read
-pointer, the reset branch (about 190 ps) leaves the path. Repair at
-placement closes it by sizing and Vt swaps alone.
+read-data register. In ``rtl/beat_reader.sv`` the registers
+``read_data`` and ``read_previous`` load on ``fifo_read``, which is
+``fifo_ready & room & ~prst & ~closing``, and ``closing`` decodes the
+start, loss and truncation bits of the FIFO head word. The enable of the
+159-bit register therefore carries the reset and a decode of the FIFO
+read multiplexer before it reaches its buffer tree. If both registers
+load on ``fifo_ready & room`` instead, and ``fifo_read`` keeps driving the
+read pointer, ``read_valid`` and the packet state, the reset and the
+head-word decode (about 190 ps) leave the path. A load in a closing or a
+reset cycle only changes ``read_previous`` ahead of a start beat, whose
+offsets 0 to 2 are masked, so the hash sees the same n-grams; the
+testbench must confirm it. Repair at placement closes the path by
+sizing and Vt swaps alone.
 
 The next paths are the bank read (SRAM ``rd_out`` through the 64-to-1 bit
 select into ``read_bit`` of banks 14 and 11, east leg, -60 ps) and the
