@@ -255,9 +255,8 @@
         logic [17:0][31:0] values;
         logic [63:0] plan [4096];
         bit planned [4096];
-        logic [17:0] even_address;
-        logic [17:0] odd_address;
-        logic [17:0] forced [4];
+        logic [15:0] pairs [16][2];
+        logic [17:0] forced [$];
         int closings_before;
         logic [31:0] dropped;
         note("loss: table rows 0 of every bank");
@@ -267,25 +266,35 @@
         end
         values = choose_seeds(8'h00, 1'b0);
 
-        // Find a byte pair whose two n-grams fall in one bank at two addresses
-        do begin
-            logic [7:0] x;
-            logic [7:0] y;
-            x = 8'(random.word());
-            y = 8'(random.word());
-            period_pair = {y, x};
-            even_address = table_address({x, y, x, y}, values);
-            odd_address = table_address({y, x, y, x}, values);
-        end while (even_address[17:14] != odd_address[17:14] || even_address == odd_address);
-        note($sformatf("loss: period-2 payload %04h looks up %05h and %05h in bank %0d",
-                       period_pair, even_address, odd_address, even_address[17:14]));
+        // Find for each bank two byte pairs whose n-grams fall in it at four addresses
+        for (int bank = 0; bank < 16; bank++)
+            for (int choice = 0; choice < 2; choice++) begin
+                logic [17:0] even_address;
+                logic [17:0] odd_address;
+                bit taken;
+                do begin
+                    logic [7:0] x;
+                    logic [7:0] y;
+                    x = 8'(random.word());
+                    y = 8'(random.word());
+                    pairs[bank][choice] = {y, x};
+                    even_address = table_address({x, y, x, y}, values);
+                    odd_address = table_address({y, x, y, x}, values);
+                    taken = 1'b0;
+                    foreach (forced[f])
+                        if (forced[f] == even_address || forced[f] == odd_address)
+                            taken = 1'b1;
+                end while (even_address[17:14] != 4'(bank) || odd_address[17:14] != 4'(bank)
+                           || even_address == odd_address || taken);
+                forced.push_back(even_address);
+                forced.push_back(odd_address);
+            end
+        note("loss: two period-2 payloads found for every bank");
 
         write_seeds(values);
         plan_table(8'h00, 50, plan, planned);
-        forced[0] = even_address;
-        forced[1] = odd_address;
-        forced[2] = table_address(32'h0, values);
-        forced[3] = table_address(32'hABAB_ABAB, values);
+        forced.push_back(table_address(32'h0, values));
+        forced.push_back(table_address(32'hABAB_ABAB, values));
         foreach (forced[f])
             plan[forced[f][17:6]][forced[f][5:0]] = 1'b1;
         load_table(plan, planned);
@@ -300,10 +309,15 @@
         settle("loss, merged lookups");
         check_counters("loss, merged lookups");
 
-        // Two lookups a beat on one bank lose beats
+        // Two lookups a beat on one bank lose beats. Each bank in turn fills the window, with
+        // the two pairs alternating so that neighbouring slots wait on different addresses.
         loss_window = 1'b1;
         closings_before = board.closings;
-        push_packet(400, 4, 0);
+        for (int bank = 0; bank < 16; bank++) begin
+            period_pair = pairs[bank][0];
+            period_other = pairs[bank][1];
+            push_packet(100, 6, 0);
+        end
         void'(push_traffic(150, 20, 0, 0, 0));
         u_ingress.push_idle(80);
         void'(push_traffic(40, 10, 0, 0, 0));
@@ -313,7 +327,7 @@
         u_registers.read(REG_BEATS_DROPPED, dropped);
         note($sformatf("loss: %0d beats dropped, %0d closing candidates", dropped, board.closings - closings_before));
         if (dropped == 0 || board.closings == closings_before)
-            bench_fail("loss: periodic payload on one bank lost no beat or gave no closing candidate");
+            bench_fail("loss: periodic payload lost no beat or gave no closing candidate");
         check_counters("loss, periodic payload");
         expect_status(32'h3, "loss, after the loss");
     endtask

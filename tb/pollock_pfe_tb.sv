@@ -560,6 +560,7 @@ module pollock_pfe_tb;
 
     // Traffic
     logic [15:0] period_pair = 16'h0000;
+    logic [15:0] period_other = 16'h0000;
 
     function automatic logic [127:0] payload(int kind, int beat);
         logic [127:0] data;
@@ -583,6 +584,7 @@ module pollock_pfe_tb;
                     data[8*i +: 8] = {4'(random.word()), 4'(order[i])};
             end
             4: data = {8{period_pair}};
+            6: data = beat[0] ? {8{period_other}} : {8{period_pair}};
             5: data = random.chance(50) ? '0 : random.beat_data();
             default: data = random.beat_data();
         endcase
