@@ -1,0 +1,38 @@
+# Pollock-PFE build
+
+SIGNOFF_CONFIG := signoff/pollock_pfe.toml
+SIGNOFF_CORES  ?= 8
+
+.PHONY: all ci bench test model-test occ model place signoff clean
+
+all: flow-place
+
+# Check the lock, the design description, every bench run and the mutants
+bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES)
+
+test:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+
+# Reference model tests
+model-test:
+	python3 -m pytest -q tests/model
+
+# Two pulses per capture in each OCC
+occ:
+	python3 tests/occ/run_occ.py --out build/occ
+
+# Protocol models, outside CI
+model:
+	$(MAKE) -f model/model.mk model
+
+# Continuous integration: bench, model, OCC and the flow through placement
+ci: test model-test occ
+	$(MAKE) -f flow/flow.mk ci-place
+
+place: flow-place
+
+-include flow/flow.mk
+
+clean:
+	rm -rf build/flow build/signoff build/occ
