@@ -569,6 +569,11 @@
             bench_fail($sformatf("queue: %0d candidates written when full, expected 516 to 532", written));
         u_receiver.backlog = int'(written) - 4;
         u_receiver.hold = 1'b0;
+
+        // Restart the quiet count, which ran through the starved period, so
+        // that the next start waits for the queue to drain and the FIFO to
+        // have room again
+        u_receiver.idle_cycles = 0;
         u_receiver.wait_quiet(400);
 
         // A start after the loss closes the packet that lost beats
