@@ -7,12 +7,13 @@ SIGNOFF_CORES  ?= 8
 
 all: flow-place
 
-# Check the lock, the design description, every bench run and the mutants
+# Check the lock, the design description and every bench run
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES)
 
+# Add mutants and coverage
 test:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j $(SIGNOFF_CORES)
 
 # Reference model tests
 model-test:
