@@ -106,3 +106,48 @@ Picture
 ``make -f flow/flow.mk flow-image`` (``flow/layout_image.py``): cell
 density in blue, the SRAMs in grey, and the notch at the northeast corner
 left empty.
+
+After the beat reader change
+----------------------------
+
+Commit ``2489572`` loads the beat reader's data registers without the reset
+term. The same flow on that RTL (95,637 cells after synthesis) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - pclk setup (ps)
+     - pclk TNS (ps)
+     - Worst hold (ps)
+     - Area (um2)
+   * - ``3_place.odb``
+     - -74.1
+     - -2,529.4
+     - +39.4
+     - 26,149
+   * - ``3_6_place_repair_timing.odb``
+     - +2.1
+     - 0.0
+     - +39.4
+     - 26,150
+
+The reset branch is gone, but the worst path still ends on the read-data
+register, now from the FIFO read pointer::
+
+   u_beat_fifo.read_binary[0]/QN     87.1
+   place25508/Y (BUFx2, 32 loads)   192.8   pointer to the empty compare
+   _139065_ .. _139083_             393.2   fifo_ready
+   _139115_, _139130_ (AO21x2)      552.5   room and the load enable, 23.8 fF
+   place16948, place16945           686.9   enable buffers
+   _140482_/Y (OR3x1)               808.9   word multiplexer leg, 11.4 fF wire
+   _140483_/Y (OA21x2)              878.4   read_data[114]/D
+   required                         804.2   slack -74.1
+
+The load enable still contains ``fifo_ready``, the compare of the read
+pointer with the synchronized write pointer. Because ``read_valid``
+qualifies the word, ``read_data`` can load on ``room`` alone: the head
+entry is then captured whether or not it is valid, and the pointer compare
+leaves the 159-bit enable. The remaining 120 ps are the weak multiplexer
+leg driving a long wire, which repair sizes up. Placement repair meets
+setup with 15 resizes.

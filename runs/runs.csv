@@ -7,3 +7,5 @@ place_d2_repair,placement repair,-2.8,-4.3,38.3,5.74% tiles,0,26157,"3_6 setup r
 place_d2_notd,detailed placement,-533.4,-383181.8,,,0,,"GPL_TIMING_DRIVEN=0: global placement 99 s against 318 s, stopped in repair"
 place_d2_nort,detailed placement,-60.3,-452.0,37.9,not estimated,0,,"GPL_ROUTABILITY_DRIVEN=0: global placement 246 s, no congestion control, not adopted"
 ci_d2,global and detailed placement,-65.0,,,,0,26154,"make ci-place from empty: 16 min 43 s, early sign-off PARTIAL with 5 passed"
+place_r2,detailed placement,-74.1,-2529.4,39.4,5.27% tiles,0,26149,"RTL 2489572 (reset left out of the read-data load), before timing repair"
+place_r2_repair,placement repair,+2.1,0.0,39.4,5.27% tiles,0,26150,"15 resizes (14 Vt), 2 buffers, 13 hold buffers"
