@@ -697,6 +697,60 @@ the north leg (banks 0 to 7) and the east edge of the east leg (banks 8 to
 The two queue SRAMs and the hand-off sit at the inner corner of the notch,
 and the register bridge and OCCs near the south edge.
 
+North-leg pairs are placed MX and R180, so that the address and control
+pins in the top 4.5 um of each SRAM face south toward the crossbar. The
+east leg holds its four pairs as a 2 x 2 block with a 20.25 um shared
+channel, flush with the south and east edges. The notch has no rows, a hard
+placement blockage and no power grid, and the hand-off pins stand on its two
+inner edges. The ingress pins and ``lclk`` are on the west edge, and the
+register port, ``pclk``, the resets, ``tclk`` and the scan and test pins on
+the south edge. Signals use M1 to M7.
+
+Outline
+~~~~~~~
+
+The width follows from the north leg. A pair is two 16.72 um SRAMs with
+their pin edges facing a 10.26 um channel, 43.70 um in all, and four pairs
+with 2.16 um between their backs take 181.28 um. That is 60% of the core
+width, so the core is 302.184 um wide and the notch 120.852 um.
+
+The height follows from the starting utilization of 48% over the L-shaped
+core. At ``REORDER_DEPTH`` 2 synthesis gives 12,301 um2 of standard cells.
+The scan flip-flops add 0.0729 um2 each for 10,765 flip-flops, and taps and
+end caps about 200 um2. With 12,640 um2 of SRAM the cells, taps and macros
+come to about 25,930 um2, which asks for 54,010 um2 of L-shaped core at 48%.
+That is 0.86 of the core rectangle, so the core is 207.9 um tall.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Die
+     - 304.344 x 210.060 um (63,931 um2)
+   * - Core
+     - 302.184 x 207.900 um, 1.08 um inside the die
+   * - Notch
+     - 120.852 x 72.900 um at the northeast corner
+   * - L-shaped core area
+     - 54,014 um2
+   * - Utilization at the floorplan
+     - 48.0%
+
+``flow/floorplan.py`` derives these figures and prints the derivation from a
+synthesis statistics file.
+
+Size
+~~~~
+
+The plan estimated 50,000 cells. Synthesis at ``REORDER_DEPTH`` 4 gave
+107,119 cells, and each step of the depth moves about 5,500, so the depth
+was set to 2 (95,538 cells), the nearest to the estimate within the
+accepted range. The request store and grant multiplexers (about 17,400
+``OA22x2`` cells at depth 4), 12,100 flip-flops and about 10,600 fanout
+buffers make up the difference. The queueing study above shows that depth
+2 keeps line rate with the 16-entry FIFO.
+
 Budgets
 -------
 
