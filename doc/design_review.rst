@@ -159,3 +159,39 @@ plan, and rows P1 onwards are faults found during the work.
        adds differences from its last synchronized value, and ``prst_n``
        clears the total and reloads the reference.
      - bench ``test=resets``
+   * - P1
+     - The beat reader reserved a slot from the FIFO read on, so a slot was
+       held for about 9 cycles instead of 6. The queueing model sustained
+       only 1.61 ``pclk`` cycles per beat at ``REORDER_DEPTH`` 2.
+     - high
+     - Issue takes a beat only in a cycle that starts with a free slot, and
+       the hash and read stages hold. The model now sustains 1.406.
+     - queueing study; bench ``test=workload``
+   * - P2
+     - A table request that the conflict window latches again while the
+       register file still holds it is performed twice, and the second
+       completion finds no request (message model counterexample).
+     - medium
+     - An access starts on the rising edge of ``table_request``, which falls
+       for at least one cycle between accesses.
+     - Murphi message model; bench ``test=registers``
+   * - P3
+     - With the slot hold in place, ``STATUS`` read idle for one cycle after
+       the last beat of a packet left the read stage, because the conflict
+       window registers its empty flag.
+     - low
+     - The reader stays busy for the beat's first cycle in the hash
+       register.
+     - unit test of the reader; not seen by a bench run
+   * - P4
+     - The test enables of the FIFO and request store clock gates were tied
+       low, so about 5,900 flip-flops would get no clock while scan shifts.
+     - high
+     - The test enables are driven from ``test_mode`` and ``scan_en``.
+     - bench ``test=modes``; scan chain check in CI
+   * - P5
+     - The first placement failed by 65 ps on a path from the ``pclk``
+       reset synchronizer through the read enable into 152 data flip-flops.
+     - medium
+     - The data registers load without the reset term.
+     - placement record in runs/
