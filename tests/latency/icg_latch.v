@@ -1,0 +1,21 @@
+// Clock gate cell model
+
+module ICGx1_ASAP7_75t_R (
+    output wire GCLK,
+    input  wire ENA,
+    input  wire SE,
+    input  wire CLK
+);
+
+    reg enable_latched;
+
+    // Open the latch while the clock is low
+    always @(CLK or ENA or SE) begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
