@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/pollock_pfe.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: all ci bench test model-test occ model place signoff clean
+.PHONY: all ci bench test model-test occ latency xcheck checks model place clean
 
 all: flow-place
 
@@ -23,6 +23,17 @@ model-test:
 occ:
 	python3 tests/occ/run_occ.py --out build/occ
 
+# Latency from the FIFO read to the port, conflict-free
+latency:
+	python3 tests/latency/run_latency.py --out build/latency
+
+# No unknown control output after the resets
+xcheck:
+	python3 tests/xcheck/run_xcheck.py --out build/xcheck
+
+# The project's own checks that sign-off does not make
+checks: occ latency xcheck
+
 # Protocol models, outside CI
 model:
 	$(MAKE) -f model/model.mk model
@@ -36,4 +47,4 @@ place: flow-place
 -include flow/flow.mk
 
 clean:
-	rm -rf build/flow build/signoff build/occ
+	rm -rf build/flow build/signoff build/occ build/latency build/xcheck

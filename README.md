@@ -24,7 +24,7 @@ run are the next work.
 | Beats lost on random payload | 0 | 0 | bench `test=workload`, commit 7f2bf34 |
 | Setup at SS, every mode | slack of 0 or more | `pclk` +2.1 ps, `lclk` +528 ps after placement repair, ideal clocks, flow constraints; not yet timed by `signoff` | `runs/place_depth2.rst`, commit 2489572 |
 | Hold at SS and FF, every mode | slack of 0 or more | +38 ps at placement, ideal clocks; not yet timed by `signoff` | `runs/place_depth2.rst` |
-| Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles by the pipeline table; the bench holds every candidate of `test=latency` to the 26-cycle pin-to-pin bound | bench `test=latency`; the project's own latency script is not written yet |
+| Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles, worst and best, isolated and at line rate | `make latency`, commit a2d1238 |
 | Skew within `lclk` and `pclk` | 80 ps | not measured, no clock tree yet | |
 | Insertion delay, pin through OCC | 350 ps | not measured, no clock tree yet | |
 | Starting utilization over the L | 48% | 48.0% | `scripts/check_floorplan.py` in `make ci` |
@@ -66,6 +66,8 @@ about 25 minutes on 15 cores.
 | `make test` | the same with mutants and coverage |
 | `make model-test` | tests of the reference model |
 | `make occ` | two pulses per capture in each OCC |
+| `make latency` | latency from the FIFO read to the port, conflict-free |
+| `make xcheck` | four-state check that no control output is unknown after the resets |
 | `make model` | the two Murphi models (outside CI) |
 | `make -f model/model.mk queueing` | the queueing study, one million beats per configuration |
 | `make -f flow/flow.mk flow-place` | synthesis, floorplan and placement into `build/flow` |
@@ -94,8 +96,8 @@ about 25 minutes on 15 cores.
   yet.
 - The whole `signoff` run has not been made, so timing, crossings,
   equivalence, power, IR drop, DRC and LVS are unjudged.
-- The project's own scripts for skew and insertion delay, latency, the SLVT
-  share, the scan shift through every chain and the four-state reset check
-  are not written yet.
+- The project's own scripts for skew and insertion delay, the SLVT share
+  and the scan shift through every chain are not written yet. The latency
+  and four-state checks run on the RTL only.
 - The cell count is almost twice the architecture's estimate of 50,000.
   The grant multiplexers of the crossbar are most of the difference.
