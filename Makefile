@@ -39,7 +39,7 @@ model:
 	$(MAKE) -f model/model.mk model
 
 # Continuous integration: bench, model, OCC and the flow through placement
-ci: test model-test occ
+ci: test model-test checks
 	$(MAKE) -f flow/flow.mk ci-place
 
 place: flow-place
