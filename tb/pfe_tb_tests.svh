@@ -1042,6 +1042,112 @@
         #25.0;
     endtask
 
+    // Enter shift from functional operation with tclk low
+    task automatic enter_shift();
+        u_receiver.armed = 1'b0;
+        u_registers.armed = 1'b0;
+        checks_armed = 1'b0;
+        test_capture_sel = 1'b0;
+        test_mode = 1'b1;
+        scan_en = 1'b1;
+        #25.0;
+    endtask
+
+    // Leave test mode through a joint reset, since the state after shift is scan data
+    task automatic leave_test_mode(string what);
+        test_mode = 1'b0;
+        scan_en = 1'b0;
+        #20.0;
+        lrst_n = 1'b0;
+        prst_n = 1'b0;
+        rrst_n = 1'b0;
+        #(48.0 * pclk_period + 0.05);
+        u_receiver.hold = 1'b0;
+        lrst_n = 1'b1;
+        prst_n = 1'b1;
+        rrst_n = 1'b1;
+        repeat (4)
+            @(posedge rclk);
+        u_receiver.armed = 1'b1;
+        u_registers.armed = 1'b1;
+        checks_armed = 1'b1;
+        note($sformatf("modes: functional again after the joint reset %s", what));
+        expect_status(32'h2, $sformatf("modes, joint reset %s", what));
+        check_register_model($sformatf("modes, joint reset %s", what));
+        check_counters($sformatf("modes, joint reset %s", what));
+    endtask
+
+    // The launch pulse is the sixth lclk edge after scan_en falls, and it samples the
+    // ingress pins as a functional edge does. A one-beat packet driven for that edge alone
+    // is therefore a transfer, and it must reach the link once test_mode is low. Nothing
+    // else runs between the capture and functional operation, so the check holds on a
+    // netlist with scan chains too.
+    task automatic capture_beat();
+        packet_record captured;
+        u_ingress.drain();
+        @(posedge lclk);
+        #0.1;
+        scan_en = 1'b0;
+        u_ingress.push_idle(5);
+        u_ingress.push(1'b1, 1'b1, 4'h0, new_flow(), random.beat_data());
+        #30.0;
+        if (board.queue.size() == 0)
+            bench_fail("bench error: the beat of the lclk capture was not modelled");
+        captured = board.queue[board.queue.size() - 1];
+        note($sformatf("modes: %s driven for the lclk launch edge", captured.name()));
+
+        // Return to functional operation without a reset
+        u_receiver.armed = 1'b1;
+        u_registers.armed = 1'b1;
+        checks_armed = 1'b1;
+        test_mode = 1'b0;
+        settle("modes, beat of the lclk capture");
+        if (!captured.seen)
+            bench_fail("modes: the beat sampled by the lclk launch pulse gave no candidate");
+        check_counters("modes, beat of the lclk capture");
+        note("modes: the beat of the lclk capture left as a candidate");
+    endtask
+
+    // Every flip-flop runs on tclk in shift, and the RTL holds no scan chains, so the
+    // functional logic carries a packet held at the ingress pins through the core on tclk.
+    // A scan_out that leaves zero shows stitched chains, which load scan_in instead, and
+    // the check is then skipped.
+    task automatic shift_with_beats(int cycles);
+        logic [23:0]  flow;
+        logic [127:0] data;
+        int           words;
+        bit           chains;
+        ingress_modelled = 1'b0;
+        flow = new_flow();
+        data = random.beat_data();
+        repeat (80)
+            u_ingress.push(1'b1, 1'b1, 4'h0, flow, data);
+
+        // Count the words launched on each tclk edge
+        words = 0;
+        chains = 1'b0;
+        tclk_running = 1'b1;
+        repeat (cycles) begin
+            @(posedge tclk);
+            #1.0;
+            scan_in = 8'(random.word());
+            if (ho_valid === 1'b1)
+                words++;
+            if (scan_out !== 8'h00)
+                chains = 1'b1;
+        end
+        tclk_running = 1'b0;
+        wait (!tclk);
+        #20.0;
+        u_ingress.drain();
+        ingress_modelled = 1'b1;
+        note($sformatf("modes: %0d tclk shift edges sent %0d words from flow %06h", cycles, words, flow));
+        if (chains)
+            note("modes: scan_out moved in shift, so scan chains are present and the word count is not checked");
+        else if (words == 0)
+            bench_fail("modes: a packet held at the ingress pins in shift sent no word on tclk");
+    endtask
+
     // Shift, a capture in each domain, and the joint reset that follows them
     task automatic test_modes();
         int changes;
@@ -1094,26 +1200,20 @@
         hold_shift(2);
 
         // Leave test mode and start again from a joint reset
-        test_mode = 1'b0;
-        scan_en = 1'b0;
-        #20.0;
-        lrst_n = 1'b0;
-        prst_n = 1'b0;
-        rrst_n = 1'b0;
-        #(48.0 * pclk_period + 0.05);
-        u_receiver.hold = 1'b0;
-        lrst_n = 1'b1;
-        prst_n = 1'b1;
-        rrst_n = 1'b1;
-        repeat (4)
-            @(posedge rclk);
-        u_receiver.armed = 1'b1;
-        u_registers.armed = 1'b1;
-        checks_armed = 1'b1;
-        note("modes: functional again after the joint reset");
-        expect_status(32'h2, "modes, after the joint reset");
-        check_register_model("modes, after the joint reset");
-        check_counters("modes, after the joint reset");
+        leave_test_mode("after the captures");
+
+        // Capture lclk from a quiet block with a beat at the launch edge
+        set_up(8'h00, 1'b0, 100);
+        u_receiver.delay = 1;
+        void'(push_traffic(40, 6, 0, 0, 10));
+        settle("modes, traffic before the beat capture");
+        enter_shift();
+        capture_beat();
+
+        // Run shift on tclk with a packet held at the ingress pins
+        enter_shift();
+        shift_with_beats(40);
+        leave_test_mode("after the tclk shift");
 
         set_up(8'h00, 1'b0, 50);
         u_receiver.delay = 1;

@@ -8,6 +8,7 @@ module pollock_pfe_tb;
     real  pclk_period = 0.853333;
     real  lclk_period = 1.28;
     real  rclk_period = 10.0;
+    real  tclk_period = 10.0;
 
     logic pclk = 1'b0;
     logic lclk = 1'b0;
@@ -129,6 +130,21 @@ module pollock_pfe_tb;
             rclk_edge = rclk_edge + rclk_period / 2.0;
         end
 
+    // Tester clock, low unless a shift phase runs it
+    bit      tclk_running = 1'b0;
+    realtime tclk_edge = 0.0;
+
+    initial
+        forever begin
+            wait (tclk_running);
+            tclk_edge = $realtime + tclk_period / 2.0;
+            while (tclk_running || tclk) begin
+                #(tclk_edge - $realtime);
+                tclk = ~tclk;
+                tclk_edge = tclk_edge + tclk_period / 2.0;
+            end
+        end
+
     longint pclk_cycles = 0;
     longint lclk_cycles = 0;
 
@@ -176,6 +192,7 @@ module pollock_pfe_tb;
     int          latency_checked = 0;
     bit          checks_armed = 1'b0;
     bit          verbose = 1'b0;
+    bit          ingress_modelled = 1'b1;
     int          start_edges [$];
 
     // Workload measurement
@@ -277,7 +294,7 @@ module pollock_pfe_tb;
             edges_since_fall++;
             window = 1'b1;
         end
-        if (in_valid) begin
+        if (in_valid && ingress_modelled) begin
             beats_sampled++;
             if (verbose)
                 note($sformatf("beat %0d sampled: sop %0d eop %0d empty %0d flow %06h lrst_n %0d",
