@@ -32,8 +32,8 @@ run are the next work.
 | Static IR drop per rail | 3% | not measured by `signoff`; 0.59% in a vectorless flow estimate without the SRAMs' power | flow estimate, not a result |
 | OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs (RTL) | `make occ` |
 | Size | 100,000 cells planned by the limits | 95,538 cells synthesized at `REORDER_DEPTH` 2 | `runs/synth_depth.rst`, commit c845cec |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | `make test`, commit 7f2bf34 |
-| Coverage | 90% of lines and branches | 100% and 100% | `make test`, commit 7f2bf34 |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%) | `make test`, commit 847fe12 |
+| Coverage | 90% of lines and branches | 100% and 100% | `make test`, commit 847fe12 |
 
 The block is one flat level, so its timing in `signoff` is already flat
 timing.
