@@ -99,5 +99,11 @@ about 25 minutes on 15 cores.
 - The project's own scripts for skew and insertion delay, the SLVT share
   and the scan shift through every chain are not written yet. The latency
   and four-state checks run on the RTL only.
+- Three mutants survive the bench, each because the specification leaves
+  its effect invisible at the ports: a bank's service order between slots
+  (stated as free), a FIFO clock gate's test enable (flip-flop contents
+  after shift are not specified), and a table access repeated in its bank
+  while the request is held (it rewrites the same word and costs only bank
+  cycles).
 - The cell count is almost twice the architecture's estimate of 50,000.
   The grant multiplexers of the crossbar are most of the difference.
