@@ -57,5 +57,20 @@ export HOLD_SLACK_MARGIN  = 10
 # the stock metrics' report_checks -from never ends.
 export SKIP_REPORT_METRICS ?= 1
 
+# Clock tree
+# The tree is built without repair, and the constraints are read again in
+# the post hook, because the port budgets follow the built tree. The root
+# non-default rule is left off, because repair after the tree stops on it
+# (ODB-0445).
+export PRE_CTS_TCL        = $(PFE_ROOT)/flow/cts_setup.tcl
+export POST_CTS_TCL       = $(PFE_ROOT)/flow/cts_done.tcl
+export PFE_SDC_FILE       = $(PFE_ROOT)/constraints/flow.sdc
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL  = $(PFE_ROOT)/flow/global_route_setup.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PFE_ROOT)/flow/global_route_done.tcl
+
 # Final report
 export PRE_FINAL_REPORT_TCL = $(PFE_ROOT)/flow/layer_rc.tcl

@@ -27,7 +27,8 @@ PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(PFE_DONT_USE)' \
 	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)') $(PFE_ORFS_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image ci-place ci-global-checks ci-legal-checks ci-early
+.PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image ci-place ci-global-checks ci-legal-checks ci-early \
+	flow-cts flow-report-cts flow-grt flow-report-grt flow-route
 
 $(PFE_BUILD)/floorplan.mk: $(PFE_ROOT)/flow/floorplan.py
 	@mkdir -p $(PFE_BUILD)
@@ -92,3 +93,26 @@ flow-image: $(PFE_BUILD)/floorplan.mk
 	$(PFE_IMAGE_PYTHON) $(PFE_ROOT)/flow/layout_image.py --def $(PFE_RESULTS)/3_place.def \
 		--lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --out $(PFE_WORK)/placed.png
+
+# Clock tree, with timing repair in its post hook
+flow-cts: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) cts
+
+# Insertion delay, skew and slack of a database at each corner
+PFE_CORNERS ?= slow fast
+
+flow-report-cts: $(PFE_BUILD)/floorplan.mk
+	$(foreach corner,$(PFE_CORNERS),$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/report_clock_tree.tcl \
+		RUN_LOG_NAME_STEM=report_clock_tree_$(corner) PFE_CORNER=$(corner) \
+		PFE_REPORT_ODB=$(or $(PFE_REPORT_ODB),$(PFE_RESULTS)/4_cts.odb) PFE_SDC=$(PFE_ROOT)/constraints/flow.sdc &&) true
+
+# Global route, with repair on its parasitics
+flow-grt: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) grt
+
+flow-report-grt: $(PFE_BUILD)/floorplan.mk
+	$(MAKE) --no-print-directory -f $(PFE_FLOW_MK) flow-report-cts PFE_REPORT_ODB=$(PFE_RESULTS)/5_1_grt.odb PFE_PARASITICS=global_routing
+
+# Detailed route
+flow-route: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) route

@@ -9,3 +9,5 @@ place_d2_nort,detailed placement,-60.3,-452.0,37.9,not estimated,0,,"GPL_ROUTABI
 ci_d2,global and detailed placement,-65.0,,,,0,26154,"make ci-place from empty: 16 min 43 s, early sign-off PARTIAL with 5 passed"
 place_r2,detailed placement,-74.1,-2529.4,39.4,5.27% tiles,0,26149,"RTL 2489572 (reset left out of the read-data load), before timing repair"
 place_r2_repair,placement repair,+2.1,0.0,39.4,5.27% tiles,0,26150,"15 resizes (14 Vt), 2 buffers, 13 hold buffers"
+cts_r2,clock tree and repair,-0.6,-0.6,9.7,,0,,"3_place of 2489572: pclk insertion 663.5 ps and skew 104.8 ps at SS, 5916 hold buffers, 620 s"
+grt_r2,global route and repair,-4.8,-4.8,9.7,0,,27074,"no overflow with 0.45 M2, 0.35 M3, 0.10 above; RSZ-0062 on the pclk OCC gate enable, 895 s"

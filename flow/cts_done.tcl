@@ -1,0 +1,93 @@
+# Clock tree completion
+
+# Hang each SRAM clock pin on the nearest register leaf
+# A leaf is a buffer output that drives flop clock pins and traces back
+# through the tree's buffers to the SRAM's original clock net.
+set block [ord::get_db_block]
+
+proc pfe_tree_root {net} {
+    for {set depth 0} {$depth < 40} {incr depth} {
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+            return [$net getName]
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+    if {![string match "BUF*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set flops 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
+            incr flops
+        }
+    }
+    if {$flops > 0} {
+        lappend leaves [list $net [$inst getLocation] [pfe_tree_root $net]]
+    }
+}
+puts "cts_done: [llength $leaves] register leaves"
+
+foreach {name root} $::pfe_sram_clocks {
+    set clock_pin [[$block findInst $name] findITerm clk]
+    set pin_box [$clock_pin getBBox]
+    set best ""
+    set best_distance 1e12
+    foreach leaf $leaves {
+        lassign $leaf net location leaf_root
+        if {$leaf_root ne $root} {
+            continue
+        }
+        set distance [expr {abs([lindex $location 0] - [$pin_box xCenter]) + abs([lindex $location 1] - [$pin_box yCenter])}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "cts_done: no leaf of $root found for $name"
+    }
+    $clock_pin connect $best
+    puts "cts_done: $name on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+}
+
+# Read the constraints again with the tree in place
+# The port budgets count from the mean clock arrival at the registers, which
+# only exists once the tree is built.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(PFE_SDC_FILE)
+estimate_parasitics -placement
+
+# Report slack before repair
+foreach corner {slow fast} {
+    puts "cts_done: before repair, $corner setup [format %.1f [worst_slack -max -corner $corner]] ps, hold [format %.1f [worst_slack -min -corner $corner]] ps"
+}
+
+# Repair setup and hold at both corners
+repair_timing_helper
+
+# Legalize the repair buffers
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Report slack after repair
+foreach corner {slow fast} {
+    puts "cts_done: after repair, $corner setup [format %.1f [worst_slack -max -corner $corner]] ps, hold [format %.1f [worst_slack -min -corner $corner]] ps"
+}
+report_tns
