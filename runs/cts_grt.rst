@@ -126,8 +126,96 @@ Fix
 
 ``flow/cts_setup.tcl`` now swaps the OCC gates to ICGx4 SLVT (the plan allows
 SLVT in the OCCs), legalizes the OCC cells beside their pins and locks them,
-so that the trunk starts at the OCC and is driven by tree buffers. That
-rerun is recorded below.
+so that the trunk starts at the OCC and is driven by tree buffers. The first
+run above had only the move, without the swap and the lock.
+
+The rerun of the tree step with that change took 534 s::
+
+   cts_done: before repair, slow setup -151.7 ps, hold -168.7 ps
+   cts_done: before repair, fast setup 221.7 ps, hold -134.8 ps
+   [INFO RSZ-0040] Inserted 17 buffers.
+   [INFO RSZ-0051] Resized 38 instances: 9 up, 0 up match, 0 down, 29 VT
+   [INFO RSZ-0032] Inserted 5629 hold buffers.
+   cts_done: after repair, slow setup 0.1 ps, hold 10.4 ps
+   cts_done: after repair, fast setup 247.0 ps, hold 9.5 ps
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Max before (ps)
+     - Max after (ps)
+     - Skew before (ps)
+     - Skew after (ps)
+   * - lclk
+     - SS
+     - 442.6
+     - 360.1
+     - 52.2
+     - 50.6
+   * - pclk
+     - SS
+     - 663.5
+     - 522.0
+     - 104.8
+     - 116.8
+   * - lclk
+     - FF
+     - 273.6
+     - 239.3
+     - 51.4
+     - 50.1
+   * - pclk
+     - FF
+     - 390.6
+     - 340.4
+     - 85.2
+     - 90.7
+
+The earliest arrivals after the change are 268.4 ps (lclk) and 350.0 ps
+(pclk) at SS, and 164.8 ps and 217.0 ps at FF. The OCC flops, now on a
+balanced branch of the raw clock, arrive at 335.8 to 381.9 ps (lclk) and
+395.5 to 449.6 ps (pclk) at SS. Slack per clock after the post-tree repair,
+read by ``flow-report-cts``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS setup (ps)
+     - SS hold (ps)
+     - FF hold (ps)
+   * - lclk
+     - +412.5
+     - +10.4
+     - +8.2
+   * - pclk
+     - +122.6
+     - +19.3
+     - +9.9
+   * - rclk
+     - +650.4
+     - +39.6
+     - +14.0
+   * - tclk
+     - -10.7
+     - +10.4
+     - +9.5
+
+The tclk setup miss is the gating check on the pclk OCC multiplexer
+(``u_pclk_occ.u_mux/_4_/A2``). The flow's own figure for it in the same
+session as the repair was +0.1 ps, and the report reads the constraints
+before it estimates parasitics, so the port budgets differ slightly.
+Cell area is 27,008 um2.
+
+Insertion delay still misses 350 ps at SS for pclk by 172 ps and for lclk by
+10 ps, and pclk skew misses 80 ps at both corners. The remaining pclk delay
+is the trunk to the east leg and the balancing of the gated slot trees of
+the request store against the free branches. The next steps are a trunk of
+our own from the OCC to each leg (``clock_tree_synthesis -clk_nets``), and
+a check whether the specification's budget is meant at SS or at the typical
+corner, because at FF both clocks are within it.
 
 Global route
 ------------
