@@ -60,8 +60,8 @@ export SKIP_REPORT_METRICS ?= 1
 # Clock tree
 # The tree is built without repair, and the constraints are read again in
 # the post hook, because the port budgets follow the built tree. The root
-# non-default rule is left off, because repair after the tree stops on it
-# (ODB-0445).
+# non-default rule is left off, because repair after the tree can stop on
+# it with ODB-0445.
 export PRE_CTS_TCL        = $(PFE_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL       = $(PFE_ROOT)/flow/cts_done.tcl
 export PFE_SDC_FILE       = $(PFE_ROOT)/constraints/flow.sdc

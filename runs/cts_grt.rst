@@ -274,3 +274,25 @@ placement estimates (route guides give no parasitics to a later session):
 The tclk setup figure is the gating check on the pclk OCC multiplexer.
 Cell area is 27,074 um2 (43% of the core) against 26,150 um2 after
 placement repair.
+
+Detailed routing
+----------------
+
+Detailed routing did not run. Global routing met both conditions for it (no
+overflow, setup 4.8 ps short on the global-route parasitics), but it ended
+at 08:20 and a detailed route of 102,756 cells is expected to take over an
+hour, which did not fit the time left for these runs. ``make -f flow/flow.mk
+flow-route`` runs it from ``5_1_grt.odb``.
+
+Not checked
+-----------
+
+The clock nets route on M4 to M7 (``MIN_CLK_ROUTING_LAYER`` of the
+platform) without a non-default rule, where the plan asks for the trunk on
+M5 and above with one. M4 and M5 have nearly equal resistance, so the
+estimate on M5 holds for the leaves. No extraction has run, so insertion
+delay, skew and slack rest on placement estimates and are estimates, as are
+all SRAM figures, which come from a typical-only view with a 10% derate.
+Clock slew and the port skew that sign-off measures were not read. The
+global route of the rerun with the strengthened OCC gates is recorded in
+``runs/runs.csv`` if it finished.
