@@ -111,7 +111,7 @@ flow-grt: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) grt
 
 flow-report-grt: $(PFE_BUILD)/floorplan.mk
-	$(MAKE) --no-print-directory -f $(PFE_FLOW_MK) flow-report-cts PFE_REPORT_ODB=$(PFE_RESULTS)/5_1_grt.odb PFE_PARASITICS=global_routing
+	$(MAKE) --no-print-directory -f $(PFE_FLOW_MK) flow-report-cts PFE_REPORT_ODB=$(PFE_RESULTS)/5_1_grt.odb
 
 # Detailed route
 flow-route: $(PFE_BUILD)/floorplan.mk
