@@ -12,9 +12,10 @@ on the chip.
 
 ![Placed pollock_pfe: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/placed.png)
 
-The block is **not signed off**. It has been synthesized at full size and
-placed on its floorplan. Clock trees, routing, GDS and the whole sign-off
-run are the next work.
+The block is **not signed off**. It has been synthesized at full size,
+placed on its floorplan, given its clock trees and routed globally with no
+overflow. Detailed routing, GDS and the whole sign-off run are the next
+work.
 
 ## Targets and results
 
@@ -22,11 +23,12 @@ run are the next work.
 |---|---|---|---|
 | Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | bench `test=workload`, commit 7f2bf34 |
 | Beats lost on random payload | 0 | 0 | bench `test=workload`, commit 7f2bf34 |
-| Setup at SS, every mode | slack of 0 or more | `pclk` +2.1 ps, `lclk` +528 ps after placement repair, ideal clocks, flow constraints; not yet timed by `signoff` | `runs/place_depth2.rst`, commit 2489572 |
-| Hold at SS and FF, every mode | slack of 0 or more | +38 ps at placement, ideal clocks; not yet timed by `signoff` | `runs/place_depth2.rst` |
+| Setup at SS, every mode | slack of 0 or more | after the tree and its repair `pclk` +122.6 ps, `lclk` +412.5 ps (flow constraints, placement parasitics); not yet timed by `signoff` | `runs/cts_grt.rst`, run `cts_r2_occ`, RTL 2489572 |
+| Hold at SS and FF, every mode | slack of 0 or more | +10.4 ps at SS and +8.2 ps at FF after the tree (5,629 hold buffers); not yet timed by `signoff` | `runs/cts_grt.rst`, run `cts_r2_occ` |
 | Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles, worst and best, isolated and at line rate | `make latency`, commit a2d1238 |
-| Skew within `lclk` and `pclk` | 80 ps | not measured, no clock tree yet | |
-| Insertion delay, pin through OCC | 350 ps | not measured, no clock tree yet | |
+| Skew within `lclk` and `pclk` | 80 ps | missed: `lclk` 50.6 ps, `pclk` 116.8 ps at SS (90.7 ps at FF), placement parasitics | `runs/cts_grt.rst`, run `cts_r2_occ` |
+| Insertion delay, pin through OCC | 350 ps | missed: `lclk` 360.1 ps, `pclk` 522.0 ps at SS (239.3 and 340.4 ps at FF) | `runs/cts_grt.rst`, run `cts_r2_occ` |
+| Global routing overflow | none | 0 on M2 to M7 | `runs/cts_grt.rst`, run `grt_r2` |
 | Starting utilization over the L | 48% | 48.0% | `scripts/check_floorplan.py` in `make ci` |
 | SLVT share of cells | at most 32% | 10.0% after placement | `runs/place_depth2.rst` |
 | Static IR drop per rail | 3% | not measured by `signoff`; 0.59% in a vectorless flow estimate without the SRAMs' power | flow estimate, not a result |
@@ -91,9 +93,12 @@ about 25 minutes on 15 cores.
 
 ## Open items
 
-- Clock trees, routing, GDS and the hand-off views (LEF, Liberty, SPEF and
-  the SDC of each mode) are not built yet, and `make signoff` does not exist
+- Detailed routing, GDS and the hand-off views (LEF, Liberty, SPEF and the
+  SDC of each mode) are not built yet, and `make signoff` does not exist
   yet.
+- The clock trees miss the insertion delay target for `pclk` and `lclk`
+  and the skew target for `pclk`. `runs/cts_grt.rst` traces the `pclk`
+  path to the farthest east-leg bank and gives the next fixes.
 - The whole `signoff` run has not been made, so timing, crossings,
   equivalence, power, IR drop, DRC and LVS are unjudged.
 - The project's own scripts for skew and insertion delay, the SLVT share
