@@ -86,6 +86,15 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Release the OCC cells
+# Later repair resizes cells inside the OCCs, and a locked cell that grows
+# fails the placement check at global route (DPL-0033).
+foreach inst [$block getInsts] {
+    if {[regexp {^u_[lp]clk_occ\.} [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+
 # Report slack after repair
 foreach corner {slow fast} {
     puts "cts_done: after repair, $corner setup [format %.1f [worst_slack -max -corner $corner]] ps, hold [format %.1f [worst_slack -min -corner $corner]] ps"

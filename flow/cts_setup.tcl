@@ -35,7 +35,7 @@ foreach inst $occ_cells {
     }
 }
 
-# Legalize and lock the OCCs
+# Legalize and lock the OCCs for the tree builder
 detailed_placement
 foreach inst $occ_cells {
     $inst setPlacementStatus LOCKED

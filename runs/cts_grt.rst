@@ -293,6 +293,22 @@ M5 and above with one. M4 and M5 have nearly equal resistance, so the
 estimate on M5 holds for the leaves. No extraction has run, so insertion
 delay, skew and slack rest on placement estimates and are estimates, as are
 all SRAM figures, which come from a typical-only view with a 10% derate.
-Clock slew and the port skew that sign-off measures were not read. The
-global route of the rerun with the strengthened OCC gates is recorded in
-``runs/runs.csv`` if it finished.
+Clock slew and the port skew that sign-off measures were not read. 
+
+Global route of the rerun
+-------------------------
+
+The global route of the rerun with the strengthened OCC gates also ended
+without overflow (22.69% usage, 0 on every layer), and its repair met setup
+on the global-route parasitics (+0.4 ps after 129 resizes, 9 buffers and 479
+hold buffers). It then stopped in the antenna step's placement check::
+
+   [WARNING DPL-0005] Overlap check failed (1).
+    u_lclk_occ.u_scan_en_sync/q$_SDFF_PP0_ (DFFHQNx1_ASAP7_75t_L) overlaps u_lclk_occ.u_scan_en_sync/_5_ (INVx2_ASAP7_75t_L)
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Repair had sized up an inverter of the locked OCC, which the detailed placer
+could not move. ``flow/cts_done.tcl`` now returns the OCC cells to PLACED
+once the tree and its repair are done. That version has not been run, so
+``5_1_grt.odb`` of the rerun does not exist and the first run's remains the
+latest global-routed database.

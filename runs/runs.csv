@@ -12,3 +12,4 @@ place_r2_repair,placement repair,+2.1,0.0,39.4,5.27% tiles,0,26150,"15 resizes (
 cts_r2,clock tree and repair,-0.6,-0.6,9.7,,0,,"3_place of 2489572: pclk insertion 663.5 ps and skew 104.8 ps at SS, 5916 hold buffers, 620 s"
 grt_r2,global route and repair,-4.8,-4.8,9.7,0,,27074,"no overflow with 0.45 M2, 0.35 M3, 0.10 above; RSZ-0062 on the pclk OCC gate enable, 895 s"
 cts_r2_occ,clock tree and repair,+0.1,0.0,9.5,,0,27008,"OCC gates ICGx4 SLVT and locked beside the pins: pclk insertion 522.0 ps and skew 116.8 ps at SS, 5629 hold buffers, 534 s"
+grt_r2_occ,global route and repair,+0.4,0.0,,0,,,"stopped with DPL-0033 after repair: a resized inverter of the locked lclk OCC overlapped its flop, 814 s"
