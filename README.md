@@ -23,7 +23,7 @@ work.
 |---|---|---|---|
 | Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | bench `test=workload`, commit 7f2bf34 |
 | Beats lost on random payload | 0 | 0 | bench `test=workload`, commit 7f2bf34 |
-| Setup at SS, every mode | slack of 0 or more | after the tree and its repair `pclk` +122.6 ps, `lclk` +412.5 ps (flow constraints, placement parasitics); not yet timed by `signoff` | `runs/cts_grt.rst`, run `cts_r2_occ`, RTL 2489572 |
+| Setup at SS, every mode | slack of 0 or more | after the tree and its repair `pclk` +122.6 ps, `lclk` +412.5 ps, and -10.7 ps on the gating check of the `pclk` OCC multiplexer (flow constraints, placement parasitics); not yet timed by `signoff` | `runs/cts_grt.rst`, run `cts_r2_occ`, RTL 2489572 |
 | Hold at SS and FF, every mode | slack of 0 or more | +10.4 ps at SS and +8.2 ps at FF after the tree (5,629 hold buffers); not yet timed by `signoff` | `runs/cts_grt.rst`, run `cts_r2_occ` |
 | Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles, worst and best, isolated and at line rate | `make latency`, commit a2d1238 |
 | Skew within `lclk` and `pclk` | 80 ps | missed: `lclk` 50.6 ps, `pclk` 116.8 ps at SS (90.7 ps at FF), placement parasitics | `runs/cts_grt.rst`, run `cts_r2_occ` |
