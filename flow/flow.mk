@@ -28,7 +28,7 @@ PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)') $(PFE_ORFS_ARGS)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image ci-place ci-global-checks ci-legal-checks ci-early \
-	flow-cts flow-report-cts flow-grt flow-report-grt flow-route
+	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-finish
 
 $(PFE_BUILD)/floorplan.mk: $(PFE_ROOT)/flow/floorplan.py
 	@mkdir -p $(PFE_BUILD)
@@ -116,3 +116,7 @@ flow-report-grt: $(PFE_BUILD)/floorplan.mk
 # Detailed route
 flow-route: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) route
+
+# Fill, final report and GDS
+flow-finish: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) finish

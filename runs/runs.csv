@@ -13,3 +13,4 @@ cts_r2,clock tree and repair,-0.6,-0.6,9.7,,0,,"3_place of 2489572: pclk inserti
 grt_r2,global route and repair,-4.8,-4.8,9.7,0,,27074,"no overflow with 0.45 M2, 0.35 M3, 0.10 above; RSZ-0062 on the pclk OCC gate enable, 895 s"
 cts_r2_occ,clock tree and repair,+0.1,0.0,9.5,,0,27008,"OCC gates ICGx4 SLVT and locked beside the pins: pclk insertion 522.0 ps and skew 116.8 ps at SS, 5629 hold buffers, 534 s"
 grt_r2_occ,global route and repair,+0.4,0.0,,0,,,"stopped with DPL-0033 after repair: a resized inverter of the locked lclk OCC overlapped its flop, 814 s"
+route_r1,detailed route and GDS,-3776,,-3.3,0,0,,"whole sign-off FAIL: rtl, slack, clocks, electrical, sdc; DRC, LVS, IR 1.7% pass; worst setup from scan_in ports, 5620 s to GDS"

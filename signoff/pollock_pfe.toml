@@ -2,6 +2,7 @@
 
 include = "signoff/pollock_pfe.limits.toml"
 design = "design.json"
+patience = 3
 
 [files]
 synth = "build/flow/results/asap7/pollock_pfe/base/1_2_yosys.v"
