@@ -3,7 +3,7 @@
 SIGNOFF_CONFIG := signoff/pollock_pfe.toml
 SIGNOFF_CORES  ?= 8
 
-.PHONY: all ci bench test model-test occ latency xcheck checks model place clean
+.PHONY: all ci bench test model-test occ latency xcheck checks model place clean signoff own-checks
 
 all: flow-place
 
@@ -45,6 +45,33 @@ ci: test model-test checks
 place: flow-place
 
 -include flow/flow.mk
+-include flow/views.mk
+-include tests/scan/scan.mk
+-include scripts/signoff_checks.mk
+
+# Whole chain: layout to GDS, hand-off views, own checks and sign-off
+signoff: flow-finish
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory own-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# Targets that sign-off does not measure
+# A missed target passes only while signoff/pending lists its key.
+FINAL_RESULTS = build/flow/results/asap7/pollock_pfe/base
+OWN_CHECK     = scripts/own_check.sh
+
+own-checks:
+	$(OWN_CHECK) scan_shift python3 tests/scan/run_scan.py --odb $(FINAL_RESULTS)/6_final.odb \
+		--chains $(FINAL_RESULTS)/scan_chains.txt --out build/scan
+	$(OWN_CHECK) reset_xcheck python3 tests/xcheck/run_xcheck.py --out build/xcheck
+	$(OWN_CHECK) occ_pulses python3 tests/occ/run_occ.py --out build/occ
+	$(OWN_CHECK) latency python3 tests/latency/run_latency.py --out build/latency
+	$(OWN_CHECK) clock_tree python3 scripts/check_clock_tree.py --odb $(FINAL_RESULTS)/6_final.odb \
+		--out build/clockcheck/final $(if $(wildcard build/signoff/pollock_pfe/parasitics/*.spef),--spef-dir build/signoff/pollock_pfe/parasitics,--extract)
+	$(OWN_CHECK) slvt_share python3 scripts/check_cells.py --out build/clockcheck/cells.txt $(FINAL_RESULTS)/6_final.odb
+	$(OWN_CHECK) utilization python3 scripts/check_floorplan.py --plan build/flow/pfe/base/floorplan.json \
+		--floorplan $(FINAL_RESULTS)/2_floorplan.odb --placed $(FINAL_RESULTS)/3_place.odb \
+		--chains $(FINAL_RESULTS)/scan_chains.txt --config flow/config.mk
 
 clean:
 	rm -rf build/flow build/signoff build/occ build/latency build/xcheck

@@ -27,7 +27,8 @@ if __name__ == "__main__" and any(needs_openroad(arg) for arg in sys.argv[1:]):
     except ImportError:
         openroad = shutil.which("openroad")
         if openroad is None:
-            sys.exit("check_cells: openroad not found, so the check cannot run")
+            print("check_cells: openroad not found, so the check cannot run", file=sys.stderr)
+            sys.exit(2)
         os.execv(openroad, [openroad, "-exit", "-no_init", "-no_splash", "-python", *sys.argv])
 
 
@@ -39,7 +40,8 @@ def read_buffers(lib_dir):
     """Base names of single-input cells whose output copies the input."""
     files = sorted(glob.glob(os.path.join(lib_dir, "asap7sc7p5t_*_RVT_TT_nldm_2*.lib*")))
     if not files:
-        sys.exit(f"check_cells: no RVT TT Liberty in {lib_dir}, so the check cannot run")
+        print(f"check_cells: no RVT TT Liberty in {lib_dir}, so the check cannot run", file=sys.stderr)
+        sys.exit(2)
     buffers = set()
     known = set()
     for path in files:
@@ -128,11 +130,13 @@ def main():
     args = parser.parse_args()
 
     if not os.path.exists(args.design):
-        sys.exit(f"check_cells: {args.design} is missing, so the check cannot run")
+        print(f"check_cells: {args.design} is missing, so the check cannot run", file=sys.stderr)
+        sys.exit(2)
     print(f"check_cells: reading {args.design}")
     masters, macros = masters_from_odb(args.design) if needs_openroad(args.design) else masters_from_netlist(args.design)
     if not masters:
-        sys.exit(f"check_cells: no cells found in {args.design}")
+        print(f"check_cells: no cells found in {args.design}", file=sys.stderr)
+        sys.exit(2)
     print(f"check_cells: reading buffer functions from {args.lib_dir}")
     buffers, known = read_buffers(args.lib_dir)
 

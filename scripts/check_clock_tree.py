@@ -17,6 +17,12 @@ COLUMNS = ["mode", "corner", "clock", "sinks", "min_ps", "max_ps", "skew_ps", "i
            "derated_min_ps", "derated_max_ps", "derated_skew_ps", "verdict"]
 
 
+def cannot_run(message):
+    # Exit 2 so that a pending target never hides a check that did not run
+    print(message, file=sys.stderr)
+    sys.exit(2)
+
+
 def find_openroad():
     for candidate in (shutil.which("openroad"), "/opt/orfs/tools/install/OpenROAD/bin/openroad"):
         if candidate and os.access(candidate, os.X_OK):
@@ -89,8 +95,9 @@ def main():
     odb_path = os.path.abspath(args.odb)
     os.makedirs(args.out, exist_ok=True)
     failures = []
+    broken = []
     if not os.path.exists(odb_path):
-        sys.exit(f"check_clock_tree: {odb_path} is missing, so the check cannot run")
+        cannot_run(f"check_clock_tree: {odb_path} is missing, so the check cannot run")
     print(f"check_clock_tree: database {odb_path}")
 
     # Choose the parasitics of each corner
@@ -107,7 +114,7 @@ def main():
         if failures:
             for failure in failures:
                 print(f"FAIL: {failure}")
-            sys.exit(1)
+            sys.exit(2)
     elif args.extract:
         path = os.path.abspath(os.path.join(args.out, "rcx.spef"))
         env = dict(os.environ, PFE_ROOT=ROOT, PFE_CLOCK_ODB=odb_path, PFE_CLOCK_EXTRACT=path,
@@ -118,7 +125,7 @@ def main():
         code, seconds = run_session(openroad, args.threads, env, os.path.join(args.out, "extract.log"))
         print(f"check_clock_tree: extraction took {seconds:.0f} s")
         if code != 0 or not os.path.exists(path):
-            sys.exit(f"check_clock_tree: extraction failed, see {args.out}/extract.log")
+            cannot_run(f"check_clock_tree: extraction failed, see {args.out}/extract.log")
         spef = {corner: path for corner in args.corners}
 
     # Measure each mode and corner in its own session
@@ -142,6 +149,7 @@ def main():
             timings.append((mode, corner, seconds))
             if code != 0 or not os.path.exists(table):
                 failures.append(f"{label}: session failed (exit {code}), see {mode}_{corner}.log")
+                broken.append(label)
                 print(f"FAIL: {failures[-1]}")
                 continue
             try:
@@ -226,7 +234,7 @@ def main():
     with open(os.path.join(args.out, "clock_tree.txt"), "w") as handle:
         handle.write(report)
     print(report, end="")
-    sys.exit(1 if failures else 0)
+    sys.exit(2 if broken else 1 if failures else 0)
 
 
 if __name__ == "__main__":

@@ -13,7 +13,8 @@ try:
 except ImportError:
     openroad = shutil.which("openroad")
     if openroad is None:
-        sys.exit("check_floorplan: openroad not found, so the check cannot run")
+        print("check_floorplan: openroad not found, so the check cannot run", file=sys.stderr)
+        sys.exit(2)
     os.execv(openroad, [openroad, "-exit", "-no_init", "-no_splash", "-python", *sys.argv])
 
 UTILIZATION_TOLERANCE = 0.015
@@ -44,7 +45,8 @@ def check(condition, message):
 
 def load(path):
     if not os.path.exists(path):
-        sys.exit(f"check_floorplan: {path} is missing, so the check cannot run")
+        print(f"check_floorplan: {path} is missing, so the check cannot run", file=sys.stderr)
+        sys.exit(2)
     db = odb.dbDatabase.create()
     odb.read_db(db, path)
     return db.getChip().getBlock()
@@ -296,7 +298,8 @@ def main():
     args = parser.parse_args()
 
     if not os.path.exists(args.plan):
-        sys.exit(f"check_floorplan: {args.plan} is missing, so the check cannot run")
+        print(f"check_floorplan: {args.plan} is missing, so the check cannot run", file=sys.stderr)
+        sys.exit(2)
     plan = json.load(open(args.plan))
 
     print(f"check_floorplan: floorplan {args.floorplan}")

@@ -10,35 +10,40 @@ is hardened flat in ASAP7 with OpenROAD-flow-scripts, on an L-shaped outline
 whose northeast notch holds the VM cluster's SRAMs, and is placed four times
 on the chip.
 
-![Placed pollock_pfe: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/placed.png)
+![Routed pollock_pfe, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
 
-The block is **not signed off**. It has been synthesized at full size,
-placed on its floorplan, given its clock trees and routed globally with no
-overflow. Detailed routing, GDS and the whole sign-off run are the next
-work.
+The block is **not signed off**. The whole chain has run once, from the
+placed database through the clock trees, routing, fill and GDS to a whole
+`signoff` run, and the verdict was SIGNOFF FAIL (`runs/signoff.rst`, run
+`route_r1`). DRC, LVS, routing, equivalence, crossings, gate-level
+simulation, power and IR drop pass. Timing, clock slew, data slew, port
+budgets and the RTL comparison fail, and every miss stands in
+`signoff/pending` with its figure. RTL freeze is not declared, because the
+RTL comparison of the register file's counters is not yet explained.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | bench `test=workload`, commit 7f2bf34 |
-| Beats lost on random payload | 0 | 0 | bench `test=workload`, commit 7f2bf34 |
-| Setup at SS, every mode | slack of 0 or more | after the tree and its repair `pclk` +122.6 ps, `lclk` +412.5 ps, and -10.7 ps on the gating check of the `pclk` OCC multiplexer (flow constraints, placement parasitics); not yet timed by `signoff` | `runs/cts_grt.rst`, run `cts_r2_occ`, RTL 2489572 |
-| Hold at SS and FF, every mode | slack of 0 or more | +10.4 ps at SS and +8.2 ps at FF after the tree (5,629 hold buffers); not yet timed by `signoff` | `runs/cts_grt.rst`, run `cts_r2_occ` |
-| Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles, worst and best, isolated and at line rate | `make latency`, commit a2d1238 |
-| Skew within `lclk` and `pclk` | 80 ps | missed: `lclk` 50.6 ps, `pclk` 116.8 ps at SS (90.7 ps at FF), placement parasitics | `runs/cts_grt.rst`, run `cts_r2_occ` |
-| Insertion delay, pin through OCC | 350 ps | missed: `lclk` 360.1 ps, `pclk` 522.0 ps at SS (239.3 and 340.4 ps at FF) | `runs/cts_grt.rst`, run `cts_r2_occ` |
-| Global routing overflow | none | 0 on M2 to M7 | `runs/cts_grt.rst`, run `grt_r2` |
-| Starting utilization over the L | 48% | 48.0% | `scripts/check_floorplan.py` in `make ci` |
-| SLVT share of cells | at most 32% | 10.0% after placement | `runs/place_depth2.rst` |
-| Static IR drop per rail | 3% | not measured by `signoff`; 0.59% in a vectorless flow estimate without the SRAMs' power | flow estimate, not a result |
+| Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | `signoff` bench, run `route_r1` |
+| Beats lost on random payload | 0 | 0 | `signoff` bench, run `route_r1` |
+| Setup at SS, every mode | slack of 0 or more | missed: func -3.78 ns from `scan_in` ports (functional paths +141 ps), capture -70 ps, shift +181 ps | `runs/signoff.rst`, run `route_r1` |
+| Hold at SS and FF, every mode | slack of 0 or more | missed: -3.3 ps at SS on two shift paths, -0.3 ps at FF; shift output hold -61 ps on `reg_rdata` | `runs/signoff.rst`, run `route_r1` |
+| Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles, worst and best, isolated and at line rate | `make latency` (RTL) |
+| Skew within `lclk` and `pclk` | 80 ps | CLOCK_SKEW | `make own-checks`, run `route_r1` |
+| Insertion delay, pin through OCC | 350 ps | CLOCK_INSERTION | `make own-checks`, run `route_r1` |
+| Routing | no overflow, no violation | 0 overflow, 0 violations after detailed routing | run `route_r1` |
+| Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir, run `route_r1` |
+| Starting utilization over the L | 48% | 48.0% | `scripts/check_floorplan.py`, run `route_r1` |
+| SLVT share of cells | at most 32% | SLVT_SHARE | `scripts/check_cells.py`, run `route_r1` |
+| Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass (1,342 to 1,390 flops) | `make scan`, run `route_r1` |
 | OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs (RTL) | `make occ` |
-| Size | 100,000 cells planned by the limits | 95,538 cells synthesized at `REORDER_DEPTH` 2 | `runs/synth_depth.rst`, commit c845cec |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%) | `make test`, commit 847fe12 |
-| Coverage | 90% of lines and branches | 100% and 100% | `make test`, commit 847fe12 |
+| Size | 100,000 cells planned by the limits | 84,245 cells in the final netlist, buffers and ties aside | `signoff` size, run `route_r1` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%) | `signoff` mutants, run `route_r1` |
+| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, run `route_r1` |
 
 The block is one flat level, so its timing in `signoff` is already flat
-timing.
+timing. `signoff` times the SRAM paths on the macro's typical view only.
 
 ## Using it
 
@@ -74,6 +79,10 @@ about 25 minutes on 15 cores.
 | `make -f model/model.mk queueing` | the queueing study, one million beats per configuration |
 | `make -f flow/flow.mk flow-place` | synthesis, floorplan and placement into `build/flow` |
 | `make -f flow/flow.mk flow-place-repair flow-report-place` | setup repair at placement and the slack report |
+| `make signoff` | the whole chain: layout to GDS, hand-off views, the project's own checks, then `signoff run` |
+| `make own-checks` | scan shift, four-state reset check, OCC pulses, latency, clock skew and insertion, SLVT share and utilization on the final layout |
+| `make views` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode into `build/views` |
+| `make -f flow/flow.mk flow-cts flow-grt flow-route flow-finish` | each layout stage in turn, a database saved after each |
 
 `build/` may be a link to a folder outside the checkout.
 
@@ -91,19 +100,39 @@ about 25 minutes on 15 cores.
 | `runs/` | table of runs and a record of each run that decided something |
 | `tests/` | reference model tests, OCC simulation, test inputs |
 
-## Open items
+## Sign-off and open items
 
-- Detailed routing, GDS and the hand-off views (LEF, Liberty, SPEF and the
-  SDC of each mode) are not built yet, and `make signoff` does not exist
-  yet.
-- The clock trees miss the insertion delay target for `pclk` and `lclk`
-  and the skew target for `pclk`. `runs/cts_grt.rst` traces the `pclk`
-  path to the farthest east-leg bank and gives the next fixes.
-- The whole `signoff` run has not been made, so timing, crossings,
-  equivalence, power, IR drop, DRC and LVS are unjudged.
-- The project's own scripts for skew and insertion delay, the SLVT share
-  and the scan shift through every chain are not written yet. The latency
-  and four-state checks run on the RTL only.
+`make signoff` runs the whole chain (about 95 minutes of layout on 8
+threads, then about 20 minutes of `signoff run`). The project's own checks
+(`make own-checks`) cover the targets that `signoff` does not measure. Each
+exits 1 on a missed target, and a miss passes only while `signoff/pending`
+lists its key (`scan_shift`, `reset_xcheck`, `occ_pulses`, `latency`,
+`clock_tree`, `slvt_share`, `utilization`). Any other failure fails the
+target.
+
+Open items, each with its figure in `signoff/pending`:
+
+- Setup in func fails only on the `scan_in` ports, which func.sdc times
+  into the scan flops' SI pins although `scan_en` holds them out of use.
+  Capture setup misses by 70 ps at SS on bank 9, because the flow repairs
+  against its own constraints and never against capture's.
+- Hold misses by a few picoseconds on shift paths, and shift-mode output
+  hold by 61 ps on `reg_rdata`.
+- Clock slew on request store slot 0 (136 ps at TT, 15 pins) and data slew
+  (155 pins over 0.32 ns at SS) need repair on the routed parasitics.
+- The scan ports have no port buffer, because scan is stitched after the
+  flow's port buffering.
+- capture.sdc times the `reg_*` ports on `rclk` while those flops run on
+  `tclk` in capture, which fails the port budget check.
+- The RTL comparison finds 63 counter registers of the register file
+  different from the RTL, while the final netlist is proved equal to the
+  synthesized one. The cause lies between the RTL and synthesis and has
+  not been traced.
+- The clock trees miss the insertion delay and skew targets
+  (`runs/cts_grt.rst` traces the `pclk` path). Hung on a register leaf,
+  two SRAM clock pins load the leaf to 115 fF and arrive 40 to 60 ps after
+  its flops at SS, so the next tree gives each SRAM clock pin a buffer of
+  its own on the leaf's parent net. That change has not been run.
 - Three mutants survive the bench, each because the specification leaves
   its effect invisible at the ports: a bank's service order between slots
   (stated as free), a FIFO clock gate's test enable (flip-flop contents
