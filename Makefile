@@ -1,6 +1,8 @@
 # Pollock-PFE build
 
 SIGNOFF_CONFIG := signoff/pollock_pfe.toml
+FLOW_HOME      ?= /opt/orfs/flow
+export FLOW_HOME
 SIGNOFF_CORES  ?= 8
 
 .PHONY: all ci bench test model-test occ latency xcheck checks model place clean signoff own-checks

@@ -19,7 +19,7 @@ placed database through the clock trees, routing, fill and GDS to a whole
 simulation, power and IR drop pass. Timing, clock slew, data slew, port
 budgets and the RTL comparison fail, and every miss stands in
 `signoff/pending` with its figure. RTL freeze is not declared, because the
-RTL comparison of the register file's counters is not yet explained.
+RTL comparison calls for one more change to the register file's counters.
 
 ## Targets and results
 
@@ -30,8 +30,8 @@ RTL comparison of the register file's counters is not yet explained.
 | Setup at SS, every mode | slack of 0 or more | missed: func -3.78 ns from `scan_in` ports (functional paths +141 ps), capture -70 ps, shift +181 ps | `runs/signoff.rst`, run `route_r1` |
 | Hold at SS and FF, every mode | slack of 0 or more | missed: -3.3 ps at SS on two shift paths, -0.3 ps at FF; shift output hold -61 ps on `reg_rdata` | `runs/signoff.rst`, run `route_r1` |
 | Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles, worst and best, isolated and at line rate | `make latency` (RTL) |
-| Skew within `lclk` and `pclk` | 80 ps | CLOCK_SKEW | `make own-checks`, run `route_r1` |
-| Insertion delay, pin through OCC | 350 ps | CLOCK_INSERTION | `make own-checks`, run `route_r1` |
+| Skew within `lclk` and `pclk` | 80 ps | missed: `pclk` 99.9 ps at SS and 83.2 ps at TT, `lclk` 83.8 ps at SS; met at FF (sign-off SPEF, plain arrivals, func and capture alike) | `make own-checks`, run `route_r1` |
+| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 474.9 ps at SS and 368.4 ps at TT, `lclk` 359.7 ps at SS; met at FF | `make own-checks`, run `route_r1` |
 | Routing | no overflow, no violation | 0 overflow, 0 violations after detailed routing | run `route_r1` |
 | Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir, run `route_r1` |
 | Starting utilization over the L | 48% | 48.0% | `scripts/check_floorplan.py`, run `route_r1` |
@@ -125,9 +125,12 @@ Open items, each with its figure in `signoff/pending`:
 - capture.sdc times the `reg_*` ports on `rclk` while those flops run on
   `tclk` in capture, which fails the port budget check.
 - The RTL comparison finds 63 counter registers of the register file
-  different from the RTL, while the final netlist is proved equal to the
-  synthesized one. The cause lies between the RTL and synthesis and has
-  not been traced.
+  different from the RTL. Synthesis splits the unpacked array of seven
+  32-bit counters into `counter[0][0..127]` and `counter[1][0..95]`, so
+  the comparison pairs registers by a name that now holds another
+  counter. The fix is one named register per counter in the RTL, which
+  needs a new synthesis and layout. Gate-level simulation of the final
+  netlist passes.
 - The clock trees miss the insertion delay and skew targets
   (`runs/cts_grt.rst` traces the `pclk` path). Hung on a register leaf,
   two SRAM clock pins load the leaf to 115 fF and arrive 40 to 60 ps after
