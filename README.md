@@ -35,7 +35,7 @@ RTL comparison calls for one more change to the register file's counters.
 | Routing | no overflow, no violation | 0 overflow, 0 violations after detailed routing | run `route_r1` |
 | Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir, run `route_r1` |
 | Starting utilization over the L | 48% | 48.0% | `scripts/check_floorplan.py`, run `route_r1` |
-| SLVT share of cells | at most 32% | SLVT_SHARE | `scripts/check_cells.py`, run `route_r1` |
+| SLVT share of cells | at most 32% | 12.2% of logic cells (11.6% of all standard cells) | `scripts/check_cells.py`, run `route_r1` |
 | Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass (1,342 to 1,390 flops) | `make scan`, run `route_r1` |
 | OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs (RTL) | `make occ` |
 | Size | 100,000 cells planned by the limits | 84,245 cells in the final netlist, buffers and ties aside | `signoff` size, run `route_r1` |
