@@ -76,4 +76,4 @@ own-checks:
 		--chains $(FINAL_RESULTS)/scan_chains.txt --config flow/config.mk
 
 clean:
-	rm -rf build/flow build/signoff build/occ build/latency build/xcheck
+	rm -rf build/flow build/signoff build/occ build/latency build/xcheck build/views build/scan build/clockcheck

@@ -18,8 +18,11 @@ placed database through the clock trees, routing, fill and GDS to a whole
 `route_r1`). DRC, LVS, routing, equivalence, crossings, gate-level
 simulation, power and IR drop pass. Timing, clock slew, data slew, port
 budgets and the RTL comparison fail, and every miss stands in
-`signoff/pending` with its figure. RTL freeze is not declared, because the
-RTL comparison calls for one more change to the register file's counters.
+`signoff/pending` with its figure. The hand-off views (GDS, LEF with the
+notch left free, netlists, Liberty and SPEF for SS, TT and FF, and the SDC of
+each mode) are built by `make views` and described in `runs/views.rst`.
+RTL freeze is not declared, because the RTL comparison calls for one more
+change to the register file's counters.
 
 ## Targets and results
 
