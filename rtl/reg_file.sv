@@ -128,25 +128,30 @@ module reg_file (
 
     // Event counters
     // A write clears the counter, and an event in the same cycle is lost.
-    logic [31:0] counter [COUNTERS];
-    logic [31:0] increment [COUNTERS];
+    // Each counter is a register of its own name, so that the netlist keeps
+    // the RTL's register names for the equivalence check.
+    logic [31:0] beat_count;
+    logic [31:0] packet_count;
+    logic [31:0] lookup_count;
+    logic [31:0] written_count;
+    logic [31:0] sent_count;
+    logic [31:0] dropped_count;
+    logic [31:0] stall_count;
+    logic [COUNTERS-1:0] clear_count;
 
-    assign increment[0] = {31'd0, count_beat};
-    assign increment[1] = {31'd0, count_packet};
-    assign increment[2] = {27'd0, count_lookups};
-    assign increment[3] = {31'd0, count_written};
-    assign increment[4] = {31'd0, count_sent};
-    assign increment[5] = {16'd0, count_dropped};
-    assign increment[6] = {31'd0, count_stall};
+    for (genvar number = 0; number < COUNTERS; number++) begin : g_clear
+        assign clear_count[number] = prst
+            | (write_accept & (index == COUNTER_INDEX + 14'(number)));
+    end
 
     always_ff @(posedge pclk) begin
-        for (int number = 0; number < COUNTERS; number++) begin
-            if (prst || (write_accept && index == COUNTER_INDEX + 14'(number))) begin
-                counter[number] <= '0;
-            end else begin
-                counter[number] <= counter[number] + increment[number];
-            end
-        end
+        beat_count <= clear_count[0] ? '0 : beat_count + {31'd0, count_beat};
+        packet_count <= clear_count[1] ? '0 : packet_count + {31'd0, count_packet};
+        lookup_count <= clear_count[2] ? '0 : lookup_count + {27'd0, count_lookups};
+        written_count <= clear_count[3] ? '0 : written_count + {31'd0, count_written};
+        sent_count <= clear_count[4] ? '0 : sent_count + {31'd0, count_sent};
+        dropped_count <= clear_count[5] ? '0 : dropped_count + {16'd0, count_dropped};
+        stall_count <= clear_count[6] ? '0 : stall_count + {31'd0, count_stall};
     end
 
     // Select the read value
@@ -171,9 +176,16 @@ module reg_file (
         for (int seed = 0; seed < SEEDS; seed++) begin
             if (index == SEED_INDEX + 14'(seed)) read_value = hash_seed[32 * seed +: 32];
         end
-        for (int number = 0; number < COUNTERS; number++) begin
-            if (index == COUNTER_INDEX + 14'(number)) read_value = counter[number];
-        end
+        case (index)
+            COUNTER_INDEX + 14'd0: read_value = beat_count;
+            COUNTER_INDEX + 14'd1: read_value = packet_count;
+            COUNTER_INDEX + 14'd2: read_value = lookup_count;
+            COUNTER_INDEX + 14'd3: read_value = written_count;
+            COUNTER_INDEX + 14'd4: read_value = sent_count;
+            COUNTER_INDEX + 14'd5: read_value = dropped_count;
+            COUNTER_INDEX + 14'd6: read_value = stall_count;
+            default: ;
+        endcase
     end
 
     // Answer the access
