@@ -13,6 +13,34 @@ set reset_ports    [get_ports {lrst_n prst_n rrst_n}]
 set test_inputs    [get_ports {test_mode scan_en scan_in[*]}]
 set test_outputs   [get_ports {scan_out[*]}]
 
+# Mean arrival of the clock that captures a port's data
+# The clock is read at the clock pins of the registers that the port
+# reaches. With several corners loaded, the latest corner's mean is taken.
+proc pfe_capture_arrival {port} {
+    set clocks {}
+    foreach endpoint [get_fanout -from $port -endpoints_only -flat] {
+        foreach pin [get_pins -of_objects [get_cells -of_objects $endpoint]] {
+            foreach clock [get_property $pin clocks] {
+                set name [get_full_name $clock]
+                if {$name ni $clocks} { lappend clocks $name }
+            }
+        }
+    }
+    # Before scan stitching the port reaches no register and has no arrival.
+    if {![llength $clocks]} {
+        return 0.0
+    }
+    if {[llength $clocks] > 1} {
+        error "pfe_capture_arrival: [get_full_name $port] reaches registers on [llength $clocks] clocks ($clocks)"
+    }
+    lassign [::clock_arrival::measure [lindex $clocks 0]] name pins means
+    set arrival 0.0
+    dict for {corner seconds} $means {
+        set arrival [expr {max($arrival, [sta::time_sta_ui $seconds])}]
+    }
+    return $arrival
+}
+
 # Drivers and loads
 # In shift every pin takes the scan pins' load.
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
@@ -49,18 +77,46 @@ if {$pfe_mode eq "shift"} {
     set_output_delay {*}$outside -min 0.0 $handoff_outputs
 
     # Register port on rclk
-    set outside [at_mean_arrival rclk]
+    # In capture the scan clock multiplexer runs the register port's flops
+    # on tclk, so the port's budgets count from tclk there.
+    set outside [at_mean_arrival [expr {$pfe_mode eq "capture" ? "tclk" : "rclk"}]]
     set_input_delay {*}$outside -max 5000.0 $register_inputs
     set_input_delay {*}$outside -min 5000.0 $register_inputs
     set_output_delay {*}$outside -max 5000.0 $register_outputs
     set_output_delay {*}$outside -min 0.0 $register_outputs
 
     # Scan and test pins on tclk
+    set scan_inputs [get_ports {scan_in[*]}]
     set outside [at_mean_arrival tclk]
-    set_input_delay {*}$outside -max 4000.0 $test_inputs
-    set_input_delay {*}$outside -min 4000.0 $test_inputs
+    if {$pfe_mode eq "func"} {
+        set_input_delay {*}$outside -max 4000.0 [get_ports {test_mode scan_en}]
+        set_input_delay {*}$outside -min 4000.0 [get_ports {test_mode scan_en}]
+        # In func tclk reaches no register, and each scan input enters the
+        # SI pin of a flop on a functional clock. The budget counts from
+        # that clock's mean arrival, so the tclk edge, which carries no
+        # latency here, is moved by it.
+        foreach port $scan_inputs {
+            set delay [expr {4000.0 + [pfe_capture_arrival $port]}]
+            set_input_delay -clock tclk -max $delay $port
+            set_input_delay -clock tclk -min $delay $port
+        }
+    } else {
+        set_input_delay {*}$outside -max 4000.0 $test_inputs
+        set_input_delay {*}$outside -min 4000.0 $test_inputs
+    }
     set_output_delay {*}$outside -max 4000.0 $test_outputs
     set_output_delay {*}$outside -min 0.0 $test_outputs
+
+    # Shift budgets of the outputs in the flow
+    # In shift every output launches on tclk, and the register port's flops
+    # reach tclk through the scan clock multiplexer ahead of the rest of the
+    # tree, so the flow also carries shift's tclk budgets on the outputs and
+    # repairs their hold.
+    if {$pfe_mode eq "flow"} {
+        set shift_outputs [concat $handoff_outputs $register_outputs]
+        set_output_delay {*}$outside -max 4000.0 -add_delay $shift_outputs
+        set_output_delay {*}$outside -min 0.0 -add_delay $shift_outputs
+    }
 }
 
 # Asynchronous resets
