@@ -1,6 +1,6 @@
 # Clock tree completion
 
-# Hang each SRAM clock pin on the nearest register leaf
+# Hang each SRAM clock pin beside the nearest register leaf
 # A leaf is a buffer output that drives flop clock pins and traces back
 # through the tree's buffers to the SRAM's original clock net.
 set block [ord::get_db_block]
@@ -42,8 +42,18 @@ foreach inst [$block getInsts] {
 }
 puts "cts_done: [llength $leaves] register leaves"
 
+# Each SRAM clock pin gets a buffer of its own beside the nearest leaf
+# buffer, driven from the leaf's input net. Hung on the leaf itself, two
+# SRAM clock pins loaded a leaf to 115 fF and arrived 40 to 60 ps after its
+# flops at SS. A BUFx12 beside the SRAM pin, at the end of a 100 um branch
+# of the leaf's input net, took 87 ps and arrived 50 ps after the flops. A
+# BUFx16f beside the leaf buffer shares the leaf's input wire and drives
+# the SRAM pin over the leaf's distance.
+set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set sram_count 0
 foreach {name root} $::pfe_sram_clocks {
-    set clock_pin [[$block findInst $name] findITerm clk]
+    set macro [$block findInst $name]
+    set clock_pin [$macro findITerm clk]
     set pin_box [$clock_pin getBBox]
     set best ""
     set best_distance 1e12
@@ -61,9 +71,25 @@ foreach {name root} $::pfe_sram_clocks {
     if {$best eq ""} {
         error "cts_done: no leaf of $root found for $name"
     }
-    $clock_pin connect $best
-    puts "cts_done: $name on [$best getName], [expr {$best_distance / 1000.0}] um from its driver"
+    set leaf_driver ""
+    foreach iterm [$best getITerms] {
+        if {[$iterm isOutputSignal]} { set leaf_driver [$iterm getInst] }
+    }
+    set parent [[$leaf_driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block $sram_buffer "sram_clkbuf_$sram_count"]
+    set net [odb::dbNet_create $block "sram_clknet_$sram_count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    # Beside the leaf buffer; legalized with the repair buffers
+    lassign [$leaf_driver getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "cts_done: $name on its own buffer from [$parent getName], leaf [$best getName] [expr {$best_distance / 1000.0}] um away"
+    incr sram_count
 }
+global_connect
 
 # Read the constraints again with the tree in place
 # The port budgets count from the mean clock arrival at the registers, which

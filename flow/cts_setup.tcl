@@ -25,15 +25,22 @@ foreach {clock prefix} {lclk u_lclk_occ. pclk u_pclk_occ.} {
     puts "cts_setup: $moved cells of the $clock OCC placed at [expr {$x / 1000.0}] [expr {$y / 1000.0}] um"
 }
 
-# Strengthen the OCC clock gates
-# The RTL instantiates the x1 RVT gate, which took 90 to 170 ps at SS to
-# drive the multiplexer. The x4 SLVT gate has the same pins.
+# Strengthen the clock gates
+# The RTL instantiates the x1 RVT gate. In the OCCs it took 90 to 170 ps at
+# SS to drive the multiplexer, and the request store's slot gates and the
+# beat FIFO's entry gates each drive a subtree of 160 to 329 flops, the
+# slowest branch of the first layout, which the tree builder matched by
+# delay buffers ahead of every other register. The x4 SLVT gate has the
+# same pins and function.
 set strong_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
-foreach inst $occ_cells {
-    if {[string match "ICG*" [[$inst getMaster] getName]]} {
+set swapped 0
+foreach inst [$block getInsts] {
+    if {[string match "ICG*" [[$inst getMaster] getName]] && [$inst getMaster] ne $strong_gate} {
         $inst swapMaster $strong_gate
+        incr swapped
     }
 }
+puts "cts_setup: $swapped clock gates swapped to ICGx4_ASAP7_75t_SL"
 
 # Legalize and lock the OCCs for the tree builder
 detailed_placement

@@ -28,7 +28,7 @@ PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)') $(PFE_ORFS_ARGS)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image ci-place ci-global-checks ci-legal-checks ci-early \
-	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-finish
+	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-eco flow-finish
 
 $(PFE_BUILD)/floorplan.mk: $(PFE_ROOT)/flow/floorplan.py
 	@mkdir -p $(PFE_BUILD)
@@ -117,6 +117,21 @@ flow-report-grt: $(PFE_BUILD)/floorplan.mk
 flow-route: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) route
 
+# Routed-database ECO
+# The repair of the routed layout is a stage of its own. It starts from the
+# filled, routed database and stands in for it as 5_route.odb, from which
+# the stock finish stage starts.
+PFE_ECO_ODB = $(PFE_RESULTS)/5_4_eco.odb
+
+flow-eco: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) $(PFE_RESULTS)/5_3_fillcell.odb
+	$(MAKE) --no-print-directory -f $(PFE_FLOW_MK) $(PFE_ECO_ODB)
+
+$(PFE_ECO_ODB): $(PFE_RESULTS)/5_3_fillcell.odb $(PFE_ROOT)/flow/eco.tcl
+	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	cp $(PFE_RESULTS)/5_4_eco.odb $(PFE_RESULTS)/5_route.odb
+	cp $(PFE_RESULTS)/5_4_eco.sdc $(PFE_RESULTS)/5_route.sdc
+
 # Fill, final report and GDS
-flow-finish: $(PFE_BUILD)/floorplan.mk
+flow-finish: flow-eco
 	$(PFE_ORFS) finish

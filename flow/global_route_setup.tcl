@@ -7,6 +7,37 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $::env(PFE_SDC_FILE)
 
+# Buffer the scan ports
+# Scan stitching joins scan_en, scan_in and scan_out to the logic after the
+# flow has buffered the ports, so each of them gets its own port buffer
+# here, beside its pin.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+    if {![regexp {^(scan_en|scan_in\[[0-9]+\]|scan_out\[[0-9]+\])$} [$bterm getName]]} {
+        continue
+    }
+    set net [$bterm getNet]
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin] + 2 * $dbu, min([$core xMax] - 2 * $dbu, [$box xCenter])) / double($dbu)}]
+    set y [expr {max([$core yMin] + 2 * $dbu, min([$core yMax] - 2 * $dbu, [$box yCenter])) / double($dbu)}]
+    set name [regsub -all {[][]} [$bterm getName] _]
+    if {[$bterm getIoType] eq "INPUT"} {
+        set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] -load_pins $loads \
+            -location [list $x $y] -buffer_name port_buffer_$name -net_name port_net_$name
+    } else {
+        insert_buffer -buffer_cell BUFx4_ASAP7_75t_L -net [get_nets [$net getName]] \
+            -location [list $x $y] -buffer_name port_buffer_$name -net_name port_net_$name
+    }
+    incr port_buffers
+}
+puts "global_route_setup: $port_buffers scan ports buffered"
+detailed_placement
+global_connect
+
 # Set routing layers and capacity
 # M2 and M3 carry the cell pins and the SRAM pin escapes, so they keep more
 # room for the detailed router than the stock 0.25. The upper layers give
