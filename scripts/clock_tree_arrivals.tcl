@@ -67,13 +67,50 @@ if {[info exists ::env(PFE_CLOCK_SPEF)]} {
     set parasitics "SPEF [file tail $::env(PFE_CLOCK_SPEF)]"
 
     # Count drivers that the SPEF leaves out
+    # A driver whose net has no load, such as a clock-tree dummy load or an
+    # unread input port, has nothing to annotate and is not counted.
     sta::redirect_string_begin
-    report_parasitic_annotation
+    report_parasitic_annotation -report_unannotated
     set annotation [sta::redirect_string_end]
-    puts $annotation
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> listed]} {
         error "clock_tree_arrivals: no annotation count in: $annotation"
     }
+    set unannotated 0
+    set loadless 0
+    set names [lrange [split [string trim [lindex [regexp -inline {unannotated drivers\.(.*?)(?:Found|$)} $annotation] 1]] "\n"] 0 end]
+    set names [lsearch -all -inline -not -exact [lmap name $names {string trim $name}] ""]
+    if {[llength $names] != $listed} {
+        error "clock_tree_arrivals: $listed unannotated drivers counted but [llength $names] listed"
+    }
+    # Look each driver up in the database, whose instance names escape
+    # brackets, and count the other pins and ports on its net.
+    set block [ord::get_db_block]
+    foreach name $names {
+        set slash [string last / $name]
+        set net NULL
+        if {$slash < 0} {
+            set bterm [$block findBTerm $name]
+            if {$bterm ne "NULL"} { set net [$bterm getNet] }
+        } else {
+            set inst_name [string map {[ \\[ ] \\]} [string range $name 0 [expr {$slash - 1}]]]
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]] }
+            if {$inst eq "NULL"} {
+                error "clock_tree_arrivals: unannotated driver $name not found"
+            }
+            set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+            if {$iterm eq "NULL"} {
+                error "clock_tree_arrivals: unannotated driver $name not found"
+            }
+            set net [$iterm getNet]
+        }
+        if {$net eq "NULL" || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            incr loadless
+        } else {
+            incr unannotated
+        }
+    }
+    puts "clock_tree_arrivals: $listed drivers without parasitics, $loadless of them without loads"
 } else {
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
