@@ -3,8 +3,8 @@
 # Repairs what the routed parasitics show and the global-route estimates
 # did not: slew, setup, and hold at both corners under the flow's
 # constraints. New and resized cells are legalized with the rest of the
-# layout locked, the wires of every net whose pins changed are removed,
-# and those nets are routed again.
+# layout locked, the nets whose pins changed or moved get new global
+# routes, and the design is routed again in detail from the guides.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
@@ -120,8 +120,15 @@ foreach name [dict keys $before] {
         incr removed
     }
 }
+# The router takes every net that has a guide as unrouted and lays its
+# wires over any that are left, which gave 4.8 million violations on a
+# first pass when only the touched nets lost their wires. So every signal
+# wire goes, the touched nets get new guides, and the rest keep theirs.
 set rewired 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+        continue
+    }
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
@@ -131,9 +138,10 @@ dict for {name net} $touched {
 puts "eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets touched, $rewired wires removed"
 global_route -end_incremental
 
-# Route the touched nets
+# Route again from the guides
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-if {[env_var_exists_and_non_empty OR_SEED]} { lappend route_args -or_seed $::env(OR_SEED) }
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
 if {[repair_antennas]} {
     detailed_route {*}$route_args

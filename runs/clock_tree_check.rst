@@ -323,3 +323,15 @@ No routed database exists yet, so the final layout, the sign-off SPEF and
 extraction of a routed layout were not run. rclk and tclk are not judged.
 The shift mode is outside the target. Clock slew is measured by sign-off
 and not here.
+
+Drivers without loads
+---------------------
+
+The check counts a driver without parasitics only where its net has a load.
+On the final layout of run ``route_r1`` with the sign-off SPEF at SS, the
+session listed 865 drivers without parasitics, all 865 without loads (863
+clock-tree dummy loads and the unread ``reg_addr[0]`` and ``reg_addr[1]``),
+and the parasitic count no longer failed; the skew and insertion misses of
+that layout still did. On a bad input, the same SPEF cut after its first
+40,000 nets, the check failed with ``62972 drivers without parasitics in the
+SPEF`` (63,837 listed, 865 of them without loads) and exit 1.

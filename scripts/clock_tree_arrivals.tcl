@@ -77,8 +77,19 @@ if {[info exists ::env(PFE_CLOCK_SPEF)]} {
     }
     set unannotated 0
     set loadless 0
-    set names [lrange [split [string trim [lindex [regexp -inline {unannotated drivers\.(.*?)(?:Found|$)} $annotation] 1]] "\n"] 0 end]
-    set names [lsearch -all -inline -not -exact [lmap name $names {string trim $name}] ""]
+    # The names follow the count, one to a line, up to the next count.
+    set names {}
+    set listing 0
+    foreach line [split $annotation "\n"] {
+        set line [string trim $line]
+        if {[string match "Found * unannotated drivers." $line]} {
+            set listing 1
+        } elseif {[string match "Found *" $line]} {
+            set listing 0
+        } elseif {$listing && $line ne ""} {
+            lappend names $line
+        }
+    }
     if {[llength $names] != $listed} {
         error "clock_tree_arrivals: $listed unannotated drivers counted but [llength $names] listed"
     }

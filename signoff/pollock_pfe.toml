@@ -4,10 +4,14 @@ include = "signoff/pollock_pfe.limits.toml"
 design = "design.json"
 patience = 3
 
+# The flow variant under build/flow; another one is judged with -D variant=NAME
+[vars]
+variant = "base"
+
 [files]
-synth = "build/flow/results/asap7/pollock_pfe/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/pollock_pfe/base/6_final.odb"
-gds = "build/flow/results/asap7/pollock_pfe/base/6_final.gds"
+synth = "build/flow/results/asap7/pollock_pfe/$variant/1_2_yosys.v"
+odb = "build/flow/results/asap7/pollock_pfe/$variant/6_final.odb"
+gds = "build/flow/results/asap7/pollock_pfe/$variant/6_final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
