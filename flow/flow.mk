@@ -27,7 +27,7 @@ PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DONT_USE_CELLS='$(PFE_DONT_USE)' \
 	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)') $(PFE_ORFS_ARGS)
 
-.PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image ci-place ci-global-checks ci-legal-checks ci-early \
+.PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image flow-final-image ci-place ci-global-checks ci-legal-checks ci-early \
 	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-eco flow-finish
 
 $(PFE_BUILD)/floorplan.mk: $(PFE_ROOT)/flow/floorplan.py
@@ -94,6 +94,12 @@ flow-image: $(PFE_BUILD)/floorplan.mk
 		--lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
 		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --out $(PFE_WORK)/placed.png
 
+# Layout picture of the final design (runs/final.png)
+flow-final-image:
+	$(PFE_IMAGE_PYTHON) $(PFE_ROOT)/flow/layout_image.py --def $(PFE_RESULTS)/6_final.def \
+		--lef $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef) \
+		$(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef --out $(PFE_WORK)/final.png
+
 # Clock tree, with timing repair in its post hook
 flow-cts: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) cts
@@ -118,9 +124,11 @@ flow-route: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) route
 
 # Routed-database ECO
-# The repair of the routed layout is a stage of its own. It starts from the
-# filled, routed database and stands in for it as 5_route.odb, from which
-# the stock finish stage starts.
+# A stage of its own, outside the chain that make signoff runs. It starts
+# from the filled, routed database and stands in for it as 5_route.odb.
+# In run eco_r3 it repaired setup, hold and slew on the routed parasitics,
+# but it routes every net again, which undid part of the setup repair, and
+# the GDS of its result lost 13 wires (runs/route_r3.rst).
 PFE_ECO_ODB = $(PFE_RESULTS)/5_4_eco.odb
 
 flow-eco: $(PFE_BUILD)/floorplan.mk
@@ -133,5 +141,5 @@ $(PFE_ECO_ODB): $(PFE_RESULTS)/5_3_fillcell.odb $(PFE_ROOT)/flow/eco.tcl
 	cp $(PFE_RESULTS)/5_4_eco.sdc $(PFE_RESULTS)/5_route.sdc
 
 # Fill, final report and GDS
-flow-finish: flow-eco
+flow-finish: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) finish

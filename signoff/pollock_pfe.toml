@@ -173,7 +173,7 @@ reason = "The tester sets test_mode for a whole test session and test_capture_se
 
 [[crossing]]
 scheme = "other"
-from = ["reg_req", "reg_we", "reg_addr", "reg_wdata", "u_reg_bridge.reg_ack", "u_reg_bridge.reg_rdata"]
+from = ["reg_req", "reg_we", "reg_addr", "reg_wdata"]
 modes = ["capture"]
 reason = "In capture the rclk multiplexer passes tclk, which the tester holds low through the capture pulses, so the register port flops neither launch nor capture."
 
