@@ -14,3 +14,10 @@ grt_r2,global route and repair,-4.8,-4.8,9.7,0,,27074,"no overflow with 0.45 M2,
 cts_r2_occ,clock tree and repair,+0.1,0.0,9.5,,0,27008,"OCC gates ICGx4 SLVT and locked beside the pins: pclk insertion 522.0 ps and skew 116.8 ps at SS, 5629 hold buffers, 534 s"
 grt_r2_occ,global route and repair,+0.4,0.0,,0,,,"stopped with DPL-0033 after repair: a resized inverter of the locked lclk OCC overlapped its flop, 814 s"
 route_r1,detailed route and GDS,-3776,,-3.3,0,0,,"whole sign-off FAIL: rtl, slack, clocks, electrical, sdc; DRC, LVS, IR 1.7% pass; worst setup from scan_in ports, 5620 s to GDS"
+place_r3,detailed placement,,,,,0,26823,"RTL bb541be (one named register per event counter), 48.1% starting utilization over the L, about 35 minutes with synthesis"
+cts_r3a,clock tree and repair,+2.9,0.0,9.6,,0,,"every clock gate ICGx4 SLVT, BUFx12 beside each SRAM pin: lclk skew 40.1 ps, pclk skew 94.7 ps and mean 416.2 ps at SS on placement estimates"
+cts_r3b,clock tree and repair,+3.2,0.0,9.6,,0,,"as cts_r3a with clusters of up to 40 sinks within 70 um: lclk skew 22.8 ps, pclk skew 89.4 ps, mean 403.3 ps"
+cts_r3c,clock tree and repair,+0.8,0.0,9.4,,0,,"as cts_r3b with a BUFx16f beside the nearest leaf for each SRAM: pclk skew 92.5 ps, mean 403.0 ps; taken on"
+grt_r3,global route and repair,+42.9,0.0,9.9,0,,,"17 scan ports buffered, no overflow, 1005 s"
+eco_r3,routed-database ECO,-84.3,,7.1,,0,,"repair reached 0.0 ps setup and 0 slew pins on the routed parasitics; the full reroute ended at -84.3 ps and 21 slew pins, and the GDS lost 13 M2 wires (lvs); left out of the chain"
+route_r3,detailed route and GDS,-56.5,-1127,-1.9,0,0,13979,"whole sign-off OPEN, 25 passed; open: slack, clocks (slew 122.5 ps at TT, 644 pins), electrical (66 slew pins); rtl, sdc, crossings, port buffers now pass; pclk insertion 420.4 ps at SS; detailed route 2747 s"

@@ -1,30 +1,19 @@
-First whole sign-off
-====================
+Whole sign-off of the frozen RTL
+================================
 
-The routed design of RTL commit ``2489572`` was taken from the placed
-database through the clock tree, global and detailed routing, fill and GDS
-with ``make -f flow/flow.mk flow-cts flow-grt flow-route flow-finish`` on 8
-threads (run ``route_r1``), and then signed off whole with
-``signoff run signoff/pollock_pfe.toml -j 10 --record``. The flow files were
-those of commit ``0c5f0fa``. The verdict is **SIGNOFF FAIL**: 23 checks
-passed, and ``rtl``, ``slack``, ``clocks``, ``electrical`` and ``sdc``
-failed. Every failing item stands in ``signoff/pending``.
+The RTL of commit ``bb541be`` (RTL freeze) was taken from synthesis to GDS
+with the flow files of commit ``c2d533f`` (run ``route_r3``, described in
+``runs/route_r3.rst``: clock-tree variant ``cts_r3c``, global route
+``grt_r3``, detailed route with 0 violations, fill and GDS, no ECO). It was
+signed off whole with ``signoff run signoff/pollock_pfe.toml -j 8 --record``
+(about 35 minutes). The verdict is **SIGNOFF OPEN**: 25 checks passed, and
+``slack``, ``clocks`` and ``electrical`` failed only on items that
+``signoff/pending`` lists. Frozen views, antennas, rebuilt views, levels and
+faults were not applicable (none are listed, and the kit has no antenna
+rules).
 
-Layout
-------
-
-.. code-block:: text
-
-   Log                        Elapsed/s Peak Memory/MB
-   4_1_cts                          615           2987
-   5_1_grt                          950           4898
-   5_2_route                       2829          20449
-   5_3_fillcell                      17           1257
-   6_report                         369           4718
-
-Detailed routing ended with no violation (7,055 after the first pass, 0
-after the last). The slack that the global-route hook reported at SS was
-``pclk`` +134.2 ps setup and +18.3 ps hold, ``tclk`` +31.6 ps setup.
+The first whole sign-off (run ``route_r1``, RTL ``2489572``) had failed
+``rtl``, ``slack``, ``clocks``, ``electrical`` and ``sdc``.
 
 Sign-off results
 ----------------
@@ -35,47 +24,51 @@ Sign-off results
    * - Check
      - Verdict
      - Figure
-   * - drc, lvs, routing, placement, grid
+   * - drc, lvs, routing, placement, grid, macros
      - pass
-     - no rule marker outside the classes that stock blocks break, 0 opens and 0 shorts of 102,976 nets
-   * - equiv, structure, crossings, size
+     - 0 wires missing from the GDS; the deck ran 258 rules on 137 of the die's 682 windows (the command's own sample), and 78,807 markers lie in 17 rules that stock blocks break too
+   * - rtl, equiv, structure, crossings, size
      - pass
-     - 10,845 registers proved equal to the synthesized netlist, 84,245 cells with buffers and ties aside
+     - every register paired with the RTL; 84,515 cells with buffers and ties aside
    * - bench, gatesim, coverage, mutants
      - pass
-     - 100% lines and branches, 28 of 30 and 19 of 20 mutants caught
+     - 100% of 533 lines and 215 branches; 28 of 30 and 19 of 20 mutants caught
    * - power, ir
      - pass
-     - 116.7 mW at TT on the workload run, drop 1.51% on VDD and 1.71% on VSS
-   * - rtl
-     - fail
-     - 63 registers of ``u_reg_file.counter`` differ from the RTL in the random-cycle comparison
+     - 111.7 mW at TT on the workload run; drop 1.51% on VDD and 1.71% on VSS
+   * - corners, parasitics, constrained, exceptions, sdc, goals
+     - pass
+     - every port budget holds at every corner, including ``scan_in`` in func and the register port in capture
    * - slack
-     - fail
-     - func setup -3.78 ns from ``scan_in``, capture setup -70 ps at SS, hold -3.3 ps worst, shift output hold -61 ps on ``reg_rdata``
+     - open
+     - setup -56.5 ps at SS in func and capture (113 endpoints, bank 15 grant lane to read bit); hold -1.9 ps at FF on 3 shift paths; shift setup and every output hold meet
    * - clocks
-     - fail
-     - clock slew 136 ps at TT on 15 pins of request store slot 0, against 60 ps
+     - open
+     - clock-pin slew 122.5 ps at TT on 644 of 10,844 pins, against 60 ps; port skew passes
    * - electrical
-     - fail
-     - 155 data pins over the 0.32 ns slew limit at SS, 17 scan ports without a buffer
-   * - sdc
-     - fail
-     - ``scan_in`` budgets 3.6 to 3.9 ns in func, register port budgets in capture
+     - open
+     - 66 data pins over 0.32 ns at SS (worst 0.392 ns), 31 at TT and FF; every switching port has its buffer
 
-In ``func`` at SS the worst functional path meets with +141 ps (FIFO entry
-to the pclk side). The worst path of each failing setup group starts at a
-``scan_in`` port, which func.sdc times against tclk into a functional flop's
-SI pin. The other endpoints among the 199 that miss at SS were not read one
-by one. In ``capture`` setup misses at SS only, on bank 9's grant lane to
-read bit path (-70 ps, 192 endpoints), which the flow never repaired because
-it repairs against the flow constraints alone.
+The setup misses are the table banks' grant lane to read bit paths, whose
+grant nets fan out to 40 loads: the global-route repair saw them with
++117 ps of slack at SS, and the routed wires took that and more. The ECO
+stage (run ``eco_r3``) repaired them on the routed parasitics but lost the
+repair in its full reroute (``runs/route_r3.rst``).
 
 The figures of the run are in ``runs/signoff.csv``.
 
-Not checked
------------
+Project checks on the same layout
+---------------------------------
 
-The run did not check antennas (the kit has no antenna rules), faults,
-frozen or rebuilt views (none are listed). The DRC deck ran on 137 of the
-die's 682 windows, which is the command's own sample.
+``make own-checks`` ran after the sign-off run, on its SPEF:
+
+- Scan shift: all 8 chains shift their length (1,342 to 1,390 flops), no
+  mismatch.
+- Four-state reset check, OCC pulses and latency: pass (RTL simulations).
+- Clock tree (plain arrivals, func and capture alike): ``pclk`` insertion
+  420.4 ps at SS misses 350 ps; ``pclk`` skew 71.1 ps at SS, 70.2 at TT,
+  71.4 at FF; ``lclk`` insertion 343.3 ps and skew 65.8 ps at SS. Every
+  other figure meets. The latest ``pclk`` sinks are the SRAMs of bank 8 and
+  its neighbours on the east side; the OCC's own flops arrive at 390 ps.
+- SLVT share: 12.5% of logic cells, 11.2% of all standard cells.
+- Utilization: 48.1% over the L-shaped core at the floorplan.

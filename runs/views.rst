@@ -12,6 +12,11 @@ Every session ran alone, and the checks at the end passed::
    check_views: lef views pass
    check_views: liberty views pass
 
+The views were written again from the layout of run ``route_r3`` with
+``make views`` (about 8 minutes beside the sign-off run), and its checks
+passed in the same way. The figures below are those of the first writing,
+from the layout of run ``route_r1``, and were not measured again.
+
 Earlier trials ran on the global-routed database
 ``build/cts/results/asap7/pollock_pfe/base/5_1_grt.odb`` with
 ``VIEWS_ESTIMATE=1`` (placement estimates, no SPEF).

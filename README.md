@@ -10,40 +10,46 @@ is hardened flat in ASAP7 with OpenROAD-flow-scripts, on an L-shaped outline
 whose northeast notch holds the VM cluster's SRAMs, and is placed four times
 on the chip.
 
-![Routed pollock_pfe, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
+![Routed pollock_pfe of run route_r3, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
 
-The block is **not signed off**. The whole chain has run once, from the
-placed database through the clock trees, routing, fill and GDS to a whole
-`signoff` run, and the verdict was SIGNOFF FAIL (`runs/signoff.rst`, run
-`route_r1`). DRC, LVS, routing, equivalence, crossings, gate-level
-simulation, power and IR drop pass. Timing, clock slew, data slew, port
-budgets and the RTL comparison fail, and every miss stands in
-`signoff/pending` with its figure. The hand-off views (GDS, LEF with the
-notch left free, netlists, Liberty and SPEF for SS, TT and FF, and the SDC of
-each mode) are built by `make views` and described in `runs/views.rst`.
-RTL freeze is not declared, because the RTL comparison calls for one more
-change to the register file's counters.
+The block is **not signed off**. The RTL is frozen (see below), and the
+whole chain ran again on it: synthesis, placement, clock trees, global and
+detailed routing, fill and GDS, then a whole `signoff` run
+(`runs/route_r3.rst`, `runs/signoff.rst`, run `route_r3`). The verdict was
+SIGNOFF OPEN: 25 checks pass, and every miss (setup, hold, clock slew and
+data slew) stands in `signoff/pending` with its figure, beside the `pclk`
+insertion delay that the project's own clock check finds. The
+hand-off views (GDS, LEF with the notch left free, netlists, Liberty and
+SPEF for SS, TT and FF, and the SDC of each mode) are built by `make views`
+and described in `runs/views.rst`.
+
+RTL freeze is declared at commit `bb541be`, which gave each event counter of
+the register file a register of its own name so that the RTL comparison
+pairs every register. The RTL has not changed since. Coverage (100% of lines
+and branches) runs in CI with `make ci`.
 
 ## Targets and results
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | `signoff` bench, run `route_r1` |
-| Beats lost on random payload | 0 | 0 | `signoff` bench, run `route_r1` |
-| Setup at SS, every mode | slack of 0 or more | missed: func -3.78 ns from `scan_in` ports (functional paths +141 ps), capture -70 ps, shift +181 ps | `runs/signoff.rst`, run `route_r1` |
-| Hold at SS and FF, every mode | slack of 0 or more | missed: -3.3 ps at SS on two shift paths, -0.3 ps at FF; shift output hold -61 ps on `reg_rdata` | `runs/signoff.rst`, run `route_r1` |
+| Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | `signoff` bench, run `route_r3` |
+| Beats lost on random payload | 0 | 0 | `signoff` bench, run `route_r3` |
+| Setup at SS, every mode | slack of 0 or more | missed: -56.5 ps in func and capture on the table banks' grant lane to read bit (113 endpoints); shift meets | `runs/signoff.rst`, run `route_r3` |
+| Hold at SS and FF, every mode | slack of 0 or more | missed: -1.9 ps at FF on 3 shift paths; met at SS and TT, and output hold met in every mode | `runs/signoff.rst`, run `route_r3` |
 | Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles, worst and best, isolated and at line rate | `make latency` (RTL) |
-| Skew within `lclk` and `pclk` | 80 ps | missed: `pclk` 99.9 ps at SS and 83.2 ps at TT, `lclk` 83.8 ps at SS; met at FF (sign-off SPEF, plain arrivals, func and capture alike) | `make own-checks`, run `route_r1` |
-| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 474.9 ps at SS and 368.4 ps at TT, `lclk` 359.7 ps at SS; met at FF | `make own-checks`, run `route_r1` |
-| Routing | no overflow, no violation | 0 overflow, 0 violations after detailed routing | run `route_r1` |
-| Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir, run `route_r1` |
-| Starting utilization over the L | 48% | 48.0% | `scripts/check_floorplan.py`, run `route_r1` |
-| SLVT share of cells | at most 32% | 12.2% of logic cells (11.6% of all standard cells) | `scripts/check_cells.py`, run `route_r1` |
-| Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass (1,342 to 1,390 flops) | `make scan`, run `route_r1` |
+| Skew within `lclk` and `pclk` | 80 ps | `pclk` 71.1 ps and `lclk` 65.8 ps at SS, at most 71.4 ps at any corner (sign-off SPEF, plain arrivals, func and capture alike) | `make own-checks`, run `route_r3` |
+| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 420.4 ps at SS; met at TT (334.3 ps) and FF; `lclk` 343.3 ps at SS | `make own-checks`, run `route_r3` |
+| Clock-pin slew at TT | 60 ps | missed: 122.5 ps, 644 of 10,844 pins over | `signoff` clocks, run `route_r3` |
+| Data slew | 0.32 ns | missed: 66 pins over at SS (worst 0.392 ns), 31 at TT and FF | `signoff` electrical, run `route_r3` |
+| Routing | no overflow, no violation | 0 overflow, 0 violations after detailed routing | run `route_r3` |
+| Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir, run `route_r3` |
+| Starting utilization over the L | 48% | 48.1% | `scripts/check_floorplan.py`, run `route_r3` |
+| SLVT share of cells | at most 32% | 12.5% of logic cells (11.2% of all standard cells) | `scripts/check_cells.py`, run `route_r3` |
+| Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass (1,342 to 1,390 flops) | `make own-checks`, run `route_r3` |
 | OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs (RTL) | `make occ` |
-| Size | 100,000 cells planned by the limits | 84,245 cells in the final netlist, buffers and ties aside | `signoff` size, run `route_r1` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%) | `signoff` mutants, run `route_r1` |
-| Coverage | 90% of lines and branches | 100% and 100% | `signoff` coverage, run `route_r1` |
+| Size | 100,000 cells planned by the limits | 84,515 cells in the final netlist, buffers and ties aside | `signoff` size, run `route_r3` |
+| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%) | `signoff` mutants, run `route_r3` |
+| Coverage | 90% of lines and branches | 100% and 100% (533 lines, 215 branches) | `signoff` coverage, run `route_r3` |
 
 The block is one flat level, so its timing in `signoff` is already flat
 timing. `signoff` times the SRAM paths on the macro's typical view only.
@@ -85,7 +91,8 @@ about 25 minutes on 15 cores.
 | `make signoff` | the whole chain: layout to GDS, hand-off views, the project's own checks, then `signoff run` |
 | `make own-checks` | scan shift, four-state reset check, OCC pulses, latency, clock skew and insertion, SLVT share and utilization on the final layout |
 | `make views` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode into `build/views` |
-| `make -f flow/flow.mk flow-cts flow-grt flow-route flow-finish` | each layout stage in turn, a database saved after each |
+| `make -f flow/flow.mk flow-final-image` | the layout picture of the final design (`runs/final.png`) |
+| `make -f flow/flow.mk flow-cts flow-grt flow-route flow-eco flow-finish` | each layout stage in turn, a database saved after each |
 
 `build/` may be a link to a folder outside the checkout.
 
@@ -105,40 +112,58 @@ about 25 minutes on 15 cores.
 
 ## Sign-off and open items
 
-`make signoff` runs the whole chain (about 95 minutes of layout on 8
-threads, then about 20 minutes of `signoff run`). The project's own checks
+`make signoff` runs the whole chain: about 35 minutes to placement, 8 for
+the clock trees, 17 for global routing, 46 for detailed routing and 8 for
+fill and GDS on 8 threads, then the hand-off views, the project's own
+checks and about 40 minutes of `signoff run`. The project's own checks
 (`make own-checks`) cover the targets that `signoff` does not measure. Each
 exits 1 on a missed target, and a miss passes only while `signoff/pending`
 lists its key (`scan_shift`, `reset_xcheck`, `occ_pulses`, `latency`,
 `clock_tree`, `slvt_share`, `utilization`). Any other failure fails the
 target.
 
+The flow's stages after placement are these (`runs/route_r3.rst`):
+
+- Clock trees: the OCC cells are placed beside their clock pins, every
+  clock gate is swapped to ICGx4 SLVT, the SRAM clock pins are taken off the
+  tree, the tree is built with sink clusters of up to 40 flops within 70 um,
+  each SRAM clock pin gets a BUFx16f beside its nearest leaf buffer, the
+  constraints are read again so that the port budgets follow the tree, and
+  setup and hold are repaired at the slow and fast corners.
+- Global route: the scan ports get their port buffers, then routing and
+  repair on the global-route parasitics.
+- Detailed route, fill and GDS.
+
+A routed-database ECO (`make -f flow/flow.mk flow-eco`, `flow/eco.tcl`)
+extracts the routed wires and repairs slew, setup and hold at both corners,
+legalizes the changed cells with the rest locked, and routes again from the
+guides. It is not part of the signed-off chain: in run `eco_r3` its repair
+reached 0.0 ps of setup on the routed parasitics, but routing every net
+again undid part of it (-84.3 ps at SS), and the GDS of its result lost 13
+wires, so `lvs` failed on it. The router took every net that kept a guide
+as unrouted, so removing only the touched nets' wires laid new wires over
+the old ones (4.8 million violations after one pass).
+
 Open items, each with its figure in `signoff/pending`:
 
-- Setup in func fails only on the `scan_in` ports, which func.sdc times
-  into the scan flops' SI pins although `scan_en` holds them out of use.
-  Capture setup misses by 70 ps at SS on bank 9, because the flow repairs
-  against its own constraints and never against capture's.
-- Hold misses by a few picoseconds on shift paths, and shift-mode output
-  hold by 61 ps on `reg_rdata`.
-- Clock slew on request store slot 0 (136 ps at TT, 15 pins) and data slew
-  (155 pins over 0.32 ns at SS) need repair on the routed parasitics.
-- The scan ports have no port buffer, because scan is stitched after the
-  flow's port buffering.
-- capture.sdc times the `reg_*` ports on `rclk` while those flops run on
-  `tclk` in capture, which fails the port budget check.
-- The RTL comparison finds 63 counter registers of the register file
-  different from the RTL. Synthesis splits the unpacked array of seven
-  32-bit counters into `counter[0][0..127]` and `counter[1][0..95]`, so
-  the comparison pairs registers by a name that now holds another
-  counter. The fix is one named register per counter in the RTL, which
-  needs a new synthesis and layout. Gate-level simulation of the final
-  netlist passes.
-- The clock trees miss the insertion delay and skew targets
-  (`runs/cts_grt.rst` traces the `pclk` path). Hung on a register leaf,
-  two SRAM clock pins load the leaf to 115 fF and arrive 40 to 60 ps after
-  its flops at SS, so the next tree gives each SRAM clock pin a buffer of
-  its own on the leaf's parent net. That change has not been run.
+- Setup misses at SS in func and capture by 56.5 ps on the table banks'
+  grant lane to read bit paths, which the global-route estimates saw with
+  margin and the routed wires do not meet. The ECO stage repairs them on the
+  routed parasitics but loses the repair in its new route (see above).
+- Hold misses by 1.9 ps at FF on 3 shift paths.
+- Data slew: 66 pins over 0.32 ns at SS, because no repair runs on the
+  routed parasitics in the signed-off chain.
+- Clock slew at TT: up to 122.5 ps on 644 clock pins against 60 ps. The
+  sink clusters of up to 40 flops within 70 um took a level off the tree and
+  cut `lclk` skew, but their routed leaf wires break the slew limit; the
+  first layout, with the builder's own clusters, had 15 pins over.
+- The `pclk` tree misses the insertion target at SS (420.4 ps against
+  350 ps, key `clock_tree`); skew and every `lclk` figure meet, as does
+  every figure at TT and FF. The `pclk` path spends about 160 ps before its
+  register tree: two buffers ahead of the OCC gate, the gate, the OCC
+  multiplexer and a repair buffer on its long wire to the tree's root. The
+  six SRAMs of the east side hang beside a leaf whose input net runs 90 um
+  from its driver, and arrive last.
 - Three mutants survive the bench, each because the specification leaves
   its effect invisible at the ports: a bank's service order between slots
   (stated as free), a FIFO clock gate's test enable (flip-flop contents
