@@ -110,3 +110,11 @@ max = 1.5
 [[goal]]
 figure = "bench_dropped_beats"
 max = 0
+
+# Outline frozen at RTL freeze: 48% starting utilization over the L-shaped
+# core gives a die of 304.344 um by 210.060 um, notch included
+
+[[goal]]
+figure = "die_area_um2"
+min = 63930
+max = 63931
