@@ -80,6 +80,10 @@ lef {
         }
     }
     set l_area [expr {$notch_x1 * $notch_y1 - ($notch_x1 - $notch_x0) * ($notch_y1 - $notch_y0)}]
+    # The chip's grid reaches the M9 supply pins from the layer above
+    if {[dict exists $blocked Pad]} {
+        fail "the abstract blocks Pad over the supply pins"
+    }
     foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
         if {![dict exists $blocked $layer] || [dict get $blocked $layer] < $l_area} {
             fail "$layer is not blocked over the whole L"

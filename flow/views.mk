@@ -4,6 +4,7 @@ VIEWS_MK       := $(lastword $(MAKEFILE_LIST))
 VIEWS_ROOT     ?= $(abspath $(dir $(VIEWS_MK))/..)
 VIEWS_ODB      ?= build/flow/results/asap7/pollock_pfe/base/6_final.odb
 VIEWS_GDS      ?= build/flow/results/asap7/pollock_pfe/base/6_final.gds
+VIEWS_CHAINS   ?= build/flow/results/asap7/pollock_pfe/base/scan_chains.txt
 VIEWS_PLAN     ?= build/flow/pfe/base/floorplan.json
 VIEWS_OUT      ?= build/views
 VIEWS_THREADS  ?= 2
@@ -19,6 +20,7 @@ VIEWS_SPEF    = $(VIEWS_OUT)/pollock_pfe.spef
 VIEWS_NOTCH   = $(shell python3 -c 'import json, sys; print(*json.load(open(sys.argv[1]))["notch"])' $(VIEWS_PLAN))
 
 VIEWS_FILES = $(VIEWS_OUT)/pollock_pfe.gds $(VIEWS_OUT)/pollock_pfe.lef $(VIEWS_OUT)/pollock_pfe.v \
+	$(VIEWS_OUT)/pollock_pfe_scan_chains.txt \
 	$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/pollock_pfe_$(corner).lib) \
 	$(foreach mode,$(VIEWS_MODES),$(VIEWS_OUT)/pollock_pfe_$(mode).sdc) \
 	$(if $(VIEWS_ESTIMATE),,$(foreach corner,$(VIEWS_CORNERS),$(VIEWS_OUT)/pollock_pfe_$(corner).spef))
@@ -37,6 +39,10 @@ views:
 views-files: $(VIEWS_FILES)
 
 $(VIEWS_OUT)/pollock_pfe.gds: $(VIEWS_GDS)
+	cp $< $@
+
+# Scan chain order for the chip's test tools
+$(VIEWS_OUT)/pollock_pfe_scan_chains.txt: $(VIEWS_CHAINS)
 	cp $< $@
 
 # Abstract and netlists

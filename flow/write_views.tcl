@@ -119,6 +119,28 @@ abstract {
     if {$replaced == 0} {
         error "write_views: no full-die obstruction found in the abstract"
     }
+
+    # Leave the layer above M9 free
+    # The block draws nothing there, and the chip's grid reaches the M9
+    # supply pins through it.
+    set kept {}
+    set skipping 0
+    set dropped 0
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+            set skipping [expr {$layer eq "Pad"}]
+            incr dropped $skipping
+        } elseif {[regexp {^\s*END\M} $line]} {
+            set skipping 0
+        }
+        if {!$skipping} {
+            lappend kept $line
+        }
+    }
+    if {$dropped == 0} {
+        error "write_views: no Pad obstruction found in the abstract"
+    }
+    set text [join $kept "\n"]
     set file [open $lef w]
     puts -nonewline $file $text
     close $file
