@@ -5,7 +5,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 export FLOW_HOME
 SIGNOFF_CORES  ?= 8
 
-.PHONY: all ci bench test model-test occ latency xcheck checks model place clean signoff own-checks
+.PHONY: all ci ci-tests ci-flow bench test model-test occ occ-netlist latency xcheck checks model place clean signoff own-checks depth
 
 all: flow-place
 
@@ -25,9 +25,19 @@ model-test:
 occ:
 	python3 tests/occ/run_occ.py --out build/occ
 
+# The same on the OCC cells of the routed netlist
+OCC_NETLIST ?= build/flow/results/asap7/pollock_pfe/base/6_final.v
+
+occ-netlist:
+	python3 tests/occ/run_occ.py --netlist $(OCC_NETLIST) --out build/occ_netlist
+
 # Latency from the FIFO read to the port, conflict-free
 latency:
 	python3 tests/latency/run_latency.py --out build/latency
+
+# Line rate at reorder depths 2, 4 and 8
+depth:
+	python3 tests/depth/run_depth.py --out build/depth
 
 # No unknown control output after the resets
 xcheck:
@@ -41,7 +51,13 @@ model:
 	$(MAKE) -f model/model.mk model
 
 # Continuous integration: bench, model, OCC and the flow through placement
-ci: test model-test checks
+# The checks and the flow share the machine, 6 and 8 threads.
+ci:
+	$(MAKE) --no-print-directory -j2 ci-tests ci-flow SIGNOFF_CORES=6
+
+ci-tests: test model-test checks
+
+ci-flow:
 	$(MAKE) -f flow/flow.mk ci-place
 
 place: flow-place

@@ -30,6 +30,29 @@ module occ_tb;
     int phase = SETTLE;
     int errors = 0;
 
+`ifdef NETLIST
+    // Cuts of the routed netlist, driven at the block pins
+    lclk_occ_cut u_lclk_occ (
+        .lclk             (lclk),
+        .tclk             (tclk),
+        .test_mode        (test_mode),
+        .scan_en          (scan_en),
+        .test_capture_sel (test_capture_sel),
+        .lclk_core        (lclk_out)
+    );
+
+    pclk_occ_cut u_pclk_occ (
+        .pclk             (pclk),
+        .tclk             (tclk),
+        .test_mode        (test_mode),
+        .scan_en          (scan_en),
+        .test_capture_sel (test_capture_sel),
+        .pclk_core        (pclk_out)
+    );
+
+    wire lclk_shift_select = u_lclk_occ.\u_lclk_occ.shift_select ;
+    wire pclk_shift_select = u_pclk_occ.\u_pclk_occ.shift_select ;
+`else
     // Instances as in the top
     occ u_lclk_occ (
         .func_clk     (lclk),
@@ -48,6 +71,10 @@ module occ_tb;
         .capture_this (test_capture_sel),
         .clk_out      (pclk_out)
     );
+
+    wire lclk_shift_select = u_lclk_occ.shift_select;
+    wire pclk_shift_select = u_pclk_occ.shift_select;
+`endif
 
     // Free-running functional clocks with unrelated phases
     initial begin
@@ -93,7 +120,7 @@ module occ_tb;
             fail($sformatf("launch pulse %0.2f periods after scan_en fell", delay));
     endtask
 
-    always @(posedge u_lclk_occ.shift_select or posedge u_pclk_occ.shift_select) begin
+    always @(posedge lclk_shift_select or posedge pclk_shift_select) begin
         if (phase == CAPTURE && $realtime - scan_en_rise > switch_max)
             switch_max = $realtime - scan_en_rise;
     end
