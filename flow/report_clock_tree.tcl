@@ -76,7 +76,9 @@ foreach clock {lclk pclk rclk tclk} {
     set row {}
     foreach side {max min} {
         set paths [find_timing_paths -path_delay $side -to [get_clocks $clock] -group_path_count 1]
-        lappend row [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+        # Each path group gives its own worst path, so the lowest is taken
+        set slacks [lmap path $paths { get_property $path slack }]
+        lappend row [expr {[llength $slacks] ? [format %.1f [tcl::mathfunc::min {*}$slacks]] : "none"}]
     }
     set tns 0.0
     foreach path [find_timing_paths -path_delay max -to [get_clocks $clock] -group_path_count 100000 -slack_max 0] {
