@@ -1,0 +1,106 @@
+Hold buffers of the clock-tree repair
+====================================
+
+The clock-tree stage of run ``route_r3`` inserted 5,113 hold buffers
+(``RSZ-0032``) and global routing 739 more, so its final netlist holds 5,826
+instances named ``hold*``. A script on the routed database
+(``6_final.odb`` of ``route_r3``) followed each chain of hold buffers from the
+cell that drives it to the pins that it feeds, and named the clock tree of
+each flop at either end by tracing its clock pin back to the OCC or ``rclk``
+multiplexer.
+
+.. list-table:: Hold-buffer chains of ``route_r3`` by source and load
+   :header-rows: 1
+
+   * - From
+     - To
+     - Chains
+   * - ``lclk`` flop
+     - ``SI`` of an ``lclk`` flop
+     - 2,389
+   * - ``pclk`` flop
+     - ``SI`` of a ``pclk`` flop
+     - 1,472
+   * - ``pclk`` flop
+     - logic (inverters, NAND, AOI and others)
+     - 236
+   * - ``lclk`` flop
+     - logic
+     - 95
+   * - ``rclk`` flop (register bridge)
+     - logic
+     - 81
+   * - ingress input ports
+     - logic
+     - 22
+   * - logic
+     - logic
+     - 283
+   * - logic
+     - ``D`` pins
+     - 71
+   * - logic
+     - SRAM ``ce_in``, ``we_in`` and ``wd_in``
+     - 26
+
+The 4,675 chains hold 5,826 buffers. Of the chains, 3,861 (83%) end on a
+scan input. These are the links of the eight chains, ``Q`` straight to the
+next flop's ``SI``. They are live in shift, where sign-off's shift mode
+times them, so their repair stays.
+
+The flow's constraints leave ``test_mode`` and ``scan_en`` free, so ``tclk``
+reaches every flop and times every ``D`` pin from ``tclk`` to ``tclk``,
+across the ``lclk``, ``pclk`` and ``rclk`` trees alike. The modes do not
+time those paths in that way. In shift ``scan_en`` holds every chained flop
+on ``SI`` (the function of ``SDFH`` selects ``SI`` while ``SE`` is high). In
+capture ``tclk`` clocks only the register bridge's flops, whose paths among
+themselves are the same ``rclk`` paths of func through the same tree after
+the ``rclk`` multiplexer. Func has no ``tclk`` on a flop. In a sample of
+3,001 scan-flop ``D`` pins timed in sign-off's shift mode at FF on
+``route_r3``, 440 carried a hold check, none of them negative. Which flops
+these are was not traced, and sign-off's shift mode still checks them.
+``constraints/flow.sdc`` now drops ``tclk``-to-``tclk`` hold at the ``D``
+pins of the flops whose ``SE`` pin ``scan_en`` reaches, with the reason
+beside it. Sign-off's mode constraints do not carry the exception.
+
+Before and after
+----------------
+
+The clock trees changed between these runs as well (``runs/clock_trees.rst``),
+so the figures of ``cts4``, which kept the old constraints, stand beside
+those of ``cts6`` and ``cts7`` on nearly the same tree. Worst hold is before
+repair, at the slow and fast corners, on placement estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Flow constraints
+     - Worst hold before repair, SS and FF
+     - Hold buffers after the tree
+   * - ``cts_r3c`` (``route_r3``)
+     - ``tclk`` hold on every ``D`` pin
+     - -114.1 ps, -92.1 ps
+     - 5,113
+   * - ``cts4``
+     - ``tclk`` hold on every ``D`` pin
+     - -104.1 ps, -100.4 ps
+     - stopped during repair
+   * - ``cts6``
+     - ``tclk`` hold dropped at chained ``D`` pins
+     - -44.3 ps, -58.8 ps
+     - 5,068
+
+The worst paths before repair, from the register bridge into ``pclk``
+logic, are gone, but the count of hold buffers hardly moved, because the
+scan links make up most of it and stay. The freed area is small (about 45
+buffers), so the crossbar region's congestion and the setup paths of the
+table banks are not measurably changed by it.
+
+What was not checked
+--------------------
+
+- The classification counts chains by their first load outside the chain;
+  a chain that feeds logic was not followed to the flop that captures it.
+- Which of the 440 shift-mode ``D`` checks in the sample belong to flops
+  outside the chains was not traced.
