@@ -685,6 +685,63 @@ one clock tree. The ``rclk`` flip-flops join a chain through a lockup latch,
 as does any other chain that must cross trees. No chain ends on a
 synchronizer's first stage.
 
+Clock trees
+~~~~~~~~~~~
+
+Each OCC stands beside its clock pin, and its gate takes the pin's net with
+no buffer ahead of it. The multiplexer drives a trunk to the roots of the
+trees at the centre of their sinks, with one repeater on the long wire.
+Below the roots, four levels of BUFx12 and BUFx16f SLVT buffers reach the
+leaves, each a BUFx12 for up to 40 flip-flops within 70 um. A leaf whose
+flip-flops span more than 24 um of half perimeter is split into two leaves
+of the same level, because the leaf's routed wire, not its buffer, sets the
+slew at the far flip-flop. The 24 clock gates of the request store and the
+beat FIFO (ICGx4 SLVT) drive subtrees of their own that the tree builder
+balances against the register tree. Each SRAM clock pin has a BUFx16f of
+its own beside the nearest leaf's buffer, fed from the leaf's input net.
+The OCC's own flip-flops take the raw clock through delay buffers that
+bring them to the tree's mean arrival. Clock wires are estimated on M5
+while the trees are built.
+
+The insertion delay budget at SS below is for the latest ``pclk`` sink. The
+project's clock check (``make own-checks``) lists the stages from the pin
+to the latest and earliest sink of each tree, and ``runs/clock_trees.rst``
+compares them with the budget.
+
+.. list-table:: ``pclk`` insertion delay budget at SS
+   :header-rows: 1
+
+   * - Segment
+     - Cells
+     - Budget, ps
+   * - clock pin and its wire to the OCC gate
+     - outside driver
+     - 30
+   * - OCC gate
+     - ICGx4
+     - 15
+   * - OCC multiplexer
+     - AO21x2
+     - 40
+   * - trunk to the roots
+     - one repeater
+     - 65
+   * - root of the register tree
+     - BUFx16f
+     - 25
+   * - branches
+     - four levels
+     - 120
+   * - leaf and its wire, or SRAM buffer and its wire
+     - BUFx12, BUFx16f
+     - 55
+   * - total
+     -
+     - 350
+
+The same budget holds for ``lclk``, whose tree has 2,784 sinks against
+``pclk``'s 7,989.
+
 Floorplan
 ---------
 

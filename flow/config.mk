@@ -66,10 +66,10 @@ export PRE_CTS_TCL        = $(PFE_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL       = $(PFE_ROOT)/flow/cts_done.tcl
 export PFE_SDC_FILE       = $(PFE_ROOT)/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
-# Sink clusters of up to 40 flops within 70 um leave 135 leaves under the
-# register tree, against 473 at the builder's own choice of 30 and 50 um,
-# which took one level off the tree: at SS on placement estimates, lclk
-# skew fell from 40 to 23 ps and the pclk mean arrival from 416 to 403 ps.
+# Sink clusters of up to 40 flops within 70 um leave one level fewer than
+# the builder's own choice of 30 and 50 um: at SS on placement estimates,
+# lclk skew fell from 40 to 23 ps and the pclk mean arrival from 416 to
+# 403 ps. The post hook splits the leaves that are too wide for the slew.
 export CTS_ARGS           = -sink_clustering_enable -repair_clock_nets -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx16f_ASAP7_75t_SL -apply_ndr none \
                             -sink_clustering_size 40 -sink_clustering_max_diameter 70 $(PFE_CTS_ARGS)
 

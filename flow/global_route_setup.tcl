@@ -46,3 +46,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
+
+# Repair margins
+# Routed wires slowed the failing setup paths of run route_r3 by 33 ps on
+# average and 63 ps at the 95th percentile beyond the global-route
+# estimate, and lengthened slews by up to 1.33 times with 1.25 times the
+# wire capacitance (runs/estimate_error.rst). Repair on the estimates
+# therefore aims 65 ps past zero slack, 25% below the slew limit and 20%
+# below the capacitance limit.
+set ::env(SETUP_SLACK_MARGIN) 65
+set ::env(SLEW_MARGIN) 25
+set ::env(CAP_MARGIN) 20

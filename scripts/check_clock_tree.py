@@ -39,7 +39,7 @@ def run_session(openroad, threads, env, log_path):
 
 
 def read_session(path):
-    session = {"checks": {}, "unparsed": [], "unclocked": [], "groups": {}, "parasitics": None}
+    session = {"checks": {}, "unparsed": [], "unclocked": [], "groups": {}, "parasitics": None, "segments": []}
     for line in open(path):
         fields = line.rstrip("\n").split("\t")
         kind = fields[0]
@@ -51,6 +51,8 @@ def read_session(path):
             session["unparsed"].append(fields[1])
         elif kind == "unclocked":
             session["unclocked"].append(fields[1])
+        elif kind == "segment" and len(fields) == 7:
+            session["segments"].append(fields[1:])
         elif kind == "sinks" and fields[3] == "0":
             session["groups"][(fields[1], fields[2])] = None
         elif kind == "sinks" and len(fields) == 11:
@@ -131,6 +133,7 @@ def main():
     # Measure each mode and corner in its own session
     rows = []
     details = []
+    stages = []
     timings = []
     for mode in args.modes:
         for corner in args.corners:
@@ -181,6 +184,15 @@ def main():
                 failures.append(f"{label}: {problem}")
                 print(f"FAIL: {failures[-1]}")
 
+            # Keep the stage arrivals of func
+            if mode == "func":
+                previous = {}
+                for clock, which, kind, name, master, arrival in session["segments"]:
+                    value = float(arrival)
+                    step = value - previous.get((clock, which), 0.0)
+                    previous[(clock, which)] = value
+                    stages.append(f"{corner:3s} {clock:5s} {which:8s} {kind:16s} {value:8.1f} {step:7.1f}   {name} ({master})")
+
             # Judge each clock over all its sinks
             for clock in CLOCKS:
                 tree = session["groups"].get((clock, "tree"))
@@ -227,6 +239,8 @@ def main():
                      + " ".join(f"{row.get(column, ''):>8s}" for column in COLUMNS[4:11]) + f"  {row['verdict']}")
     lines += ["", "Arrivals by group (plain, ps): tree behind the OCC, occ for the OCC's own flops on the raw clock"]
     lines += details
+    lines += ["", "Stages from the clock pin to the latest and earliest sink of the tree in func (plain, ps): arrival, step"]
+    lines += stages
     lines += ["", "Session times"]
     lines += [f"{mode:8s} {corner:3s} {seconds:6.0f} s" for mode, corner, seconds in timings]
     lines += ["", f"{len(failures)} failures"] + [f"FAIL: {failure}" for failure in failures]

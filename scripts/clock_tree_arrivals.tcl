@@ -262,6 +262,92 @@ foreach group {tree occ} {
 }
 lappend checks [list tclk_on_functional_sinks $shared] [list unannotated_drivers $unannotated]
 
+# Trace the latest and earliest sinks back to the clock pin
+# Each stage's rising arrival is read at its output pin. The stage names
+# follow the tree builder's cell names.
+proc stage_arrival {pin clock} {
+    set arrival ""
+    set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+    while {[$paths has_next]} {
+        set path [$paths next]
+        if {[regexp "^\\S+ \\S+ \\S+ $clock \\^ \\(clock prop\\)" [$path tag]]} {
+            set arrival [expr {[$path arrival] * 1e12}]
+        }
+    }
+    $paths finish
+    return $arrival
+}
+
+proc stage_name {cell master} {
+    switch -glob -- $cell {
+        u_?clk_occ.u_gate* { return "OCC gate" }
+        u_?clk_occ.u_mux* { return "OCC multiplexer" }
+        u_rclk_mux* { return "rclk multiplexer" }
+        sram_clkbuf_* { return "SRAM buffer" }
+        delaybuf_* { return "delay buffer" }
+        clkbuf_leaf_* { return "leaf" }
+        clkbuf_0_* - clkbuf_regs_* { return "root" }
+        clkbuf_* { return "branch" }
+        wire* { return "trunk repeater" }
+    }
+    if {[string match "ICG*" $master]} {
+        return "clock gate"
+    }
+    return "other"
+}
+
+proc trace_stages {sink clock} {
+    set stages [list [list sink [get_full_name $sink] [get_property [$sink instance] ref_name] [stage_arrival $sink $clock]]]
+    set pin $sink
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+        if {[llength $driver] == 0} {
+            # The port's own stage ends at the first cell's input
+            set port [get_ports -of_objects [get_nets -of_objects $pin]]
+            lappend stages [list "clock pin" [get_full_name $port] port [stage_arrival $pin $clock]]
+            break
+        }
+        set cell [get_full_name [$driver instance]]
+        set master [get_property [$driver instance] ref_name]
+        lappend stages [list [stage_name $cell $master] $cell $master [stage_arrival $driver $clock]]
+        # Follow the clock input, or else the latest input on the clock
+        set next [get_pins -of_objects [$driver instance] -filter "direction == input && name == CLK"]
+        if {[llength $next] == 0} {
+            set latest ""
+            foreach input [get_pins -of_objects [$driver instance] -filter "direction == input"] {
+                set arrival [stage_arrival $input $clock]
+                if {$arrival ne "" && ($latest eq "" || $arrival > $latest)} {
+                    set next $input
+                    set latest $arrival
+                }
+            }
+        }
+        if {$next eq ""} {
+            break
+        }
+        set pin $next
+    }
+    return [lreverse $stages]
+}
+
+set segments {}
+foreach clock {lclk pclk} {
+    if {![dict exists $plain [list $clock tree max]]} {
+        continue
+    }
+    set sorted [lsort -real -index 0 [dict get $plain [list $clock tree max]]]
+    foreach {which entry} [list latest [lindex $sorted end] earliest [lindex $sorted 0]] {
+        set sink [get_pins [lindex $entry 1]]
+        foreach stage [trace_stages $sink $clock] {
+            lassign $stage kind name master arrival
+            if {$arrival eq ""} {
+                set arrival nan
+            }
+            lappend segments [list segment $clock $which $kind $name $master [format %.1f $arrival]]
+        }
+    }
+}
+
 # Write one line a clock and group
 proc spread {arrivals key} {
     set sorted [lsort -real -index 0 [dict get $arrivals $key]]
@@ -278,6 +364,9 @@ foreach line [concat $unparsed_derated $unparsed_plain] {
 }
 foreach pin [lrange $unclocked 0 19] {
     puts $file "unclocked\t$pin"
+}
+foreach segment $segments {
+    puts $file [join $segment \t]
 }
 foreach clock {lclk pclk} {
     foreach group {tree occ} {

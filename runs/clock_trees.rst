@@ -1,0 +1,95 @@
+Clock trees designed from the floorplan
+=======================================
+
+The trees of run ``route_r3`` missed two targets: ``pclk`` insertion was
+420.4 ps at SS against 350 ps, and clock-pin slew at TT reached 122.5 ps on
+644 of 10,844 pins against sign-off's 60 ps. The project's clock check now
+lists the stages from the clock pin to the latest and the earliest sink of
+each tree (``make own-checks``, ``build/clockcheck/final/clock_tree.txt``).
+On ``route_r3`` at SS, from the sign-off SPEF, the latest ``pclk`` sink
+(the SRAM of bank 8) read::
+
+   clock pin        pclk                          29.2
+   root             clkbuf_0_pclk                 53.5
+   branch           clkbuf_1_0__f_pclk            70.6
+   OCC gate         u_pclk_occ.u_gate/u_cell      85.6
+   OCC multiplexer  u_pclk_occ.u_mux/_4_         123.1
+   trunk repeater   wire25660                    160.5
+   root             clkbuf_regs_1_pclk           190.8
+   root             clkbuf_0_pclk_core_regs      210.5
+   branch           clkbuf_1_1_0_pclk_core_regs  239.0
+   branch           clkbuf_2_2_0_pclk_core_regs  267.3
+   branch           clkbuf_3_5_0_pclk_core_regs  294.2
+   branch           clkbuf_4_10__f_pclk_core_regs 324.3
+   SRAM buffer      sram_clkbuf_16               389.5
+   sink             ...g_bank[8]...u_macro/clk   420.4
+
+Causes
+------
+
+- The builder gave the raw clock net a root buffer and a second level ahead
+  of the OCC gate (41 ps), although the gate stands beside the pin.
+- The register tree's root hung below a buffer of fanout one
+  (``clkbuf_regs_1_pclk``, 30 ps with its share of the trunk), which the
+  gated subtrees did not have, so the register leaves were the late ones.
+- The SRAM buffer and its wire took 89 ps after the level that feeds the
+  leaves, where a leaf and its wire took 45 ps.
+- The OCC's own flops were balanced by a chain of 19 delay buffers to the
+  tree as built, which leaves them late once the tree is shortened.
+- Slew: a leaf of 40 flops over 22 by 16 um had 17.6 ps of slew at its
+  buffer and 107 ps at its farthest flop at TT, after 33 ps of wire delay.
+  The leaf's wire, not its driver, sets the slew.
+
+Fixes in ``flow/cts_done.tcl``
+------------------------------
+
+- Each OCC gate's clock pin is joined to its clock port, and the two raw
+  buffers are removed.
+- A trunk buffer that drives a single buffer is bypassed (the delay
+  buffers, which balance subtrees, stay).
+- Each leaf whose flops span more than 24 um of half perimeter is split at
+  the median of its longer side into two leaves of the same buffer on the
+  same input net, each placed at the centre of its flops. The tree keeps
+  its depth.
+- The OCC's own flops lose delay buffers until they arrive within half a
+  buffer of the tree's mean at SS.
+
+Variants
+--------
+
+Each variant starts from the placed database of ``place_r3`` and was timed
+at SS on placement estimates with clock wires on M5, after the post hook
+and before repair. Figures are late arrivals, derated by 5%, over every flop
+and SRAM clock pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - ``pclk`` sinks, ps
+     - Outcome
+   * - ``cts4``
+     - clusters of 30 within 45 um; raw buffers removed; trunk repeater
+       moved beside the OCC multiplexer
+     - mean 362.4
+     - stopped during repair to take the next change
+   * - ``cts5``
+     - as ``cts4``, root buffer of fanout one bypassed, SRAM buffers fed one
+       level above the leaf
+     - 294.5 to 419.5
+     - the gated slot subtrees spread from 308.8 to 394.8 ps (plain) and
+       the SRAMs from 295.8 to 400.4 ps
+   * - ``cts6``
+     - clusters of 40 within 70 um again, 122 wide leaves split, SRAM
+       buffers back at the leaf's level
+     - 327.3 to 408.0
+     - the moved repeater left 90 um of unbuffered trunk that took 72 ps
+   * - ``cts7``
+     - as ``cts6``, the trunk repeater left where repair put it
+     - 335.0 to 415.3
+     - routed as the final layout
+
+``cts6`` read 7 ps earlier than ``cts7`` on these estimates. ``cts7`` went
+on, because a trunk of 90 um without a repeater depends on the routed
+layer, which the placement estimate does not know.
