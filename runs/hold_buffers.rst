@@ -59,9 +59,18 @@ the ``rclk`` multiplexer. Func has no ``tclk`` on a flop. In a sample of
 3,001 scan-flop ``D`` pins timed in sign-off's shift mode at FF on
 ``route_r3``, 440 carried a hold check, none of them negative. Which flops
 these are was not traced, and sign-off's shift mode still checks them.
-``constraints/flow.sdc`` now drops ``tclk``-to-``tclk`` hold at the ``D``
-pins of the flops whose ``SE`` pin ``scan_en`` reaches, with the reason
-beside it. Sign-off's mode constraints do not carry the exception.
+
+Runs ``cts5`` to ``cts7`` dropped ``tclk``-to-``tclk`` hold at the ``D``
+pins of the flops whose ``SE`` pin ``scan_en`` reaches, in
+``constraints/flow.sdc``. The exception names 10,800 pins, and OpenSTA
+writes it into the text of every path tag that starts on ``tclk``, so each
+measurement of the clock arrivals, which the port budgets read through the
+tags, took minutes: the global-route hook of ``cts7`` had not finished
+reading the constraints after 9 minutes, where it took 69 s in
+``route_r3``. The exception was taken out again. The clock-tree repair of
+``cts7`` ran with it, and global routing onwards without it (the written
+constraints of ``cts7`` were cut back to the committed ones), so global
+routing repairs those paths as before.
 
 Before and after
 ----------------
@@ -75,7 +84,7 @@ repair, at the slow and fast corners, on placement estimates.
    :header-rows: 1
 
    * - Run
-     - Flow constraints
+     - Flow constraints at the clock tree
      - Worst hold before repair, SS and FF
      - Hold buffers after the tree
    * - ``cts_r3c`` (``route_r3``)
@@ -90,12 +99,16 @@ repair, at the slow and fast corners, on placement estimates.
      - ``tclk`` hold dropped at chained ``D`` pins
      - -44.3 ps, -58.8 ps
      - 5,068
+   * - ``cts7``
+     - ``tclk`` hold dropped at chained ``D`` pins
+     - -39.1 ps, -54.9 ps (814 endpoints below zero)
+     - 4,863
 
-The worst paths before repair, from the register bridge into ``pclk``
-logic, are gone, but the count of hold buffers hardly moved, because the
-scan links make up most of it and stay. The freed area is small (about 45
-buffers), so the crossbar region's congestion and the setup paths of the
-table banks are not measurably changed by it.
+With the exception, the worst paths before repair, from the register
+bridge into ``pclk`` logic, were gone, but the count of hold buffers hardly
+moved, because the scan links make up most of it and stay. The freed area
+would have been small, so the exception was not worth its cost in run
+time.
 
 What was not checked
 --------------------
