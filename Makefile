@@ -5,7 +5,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 export FLOW_HOME
 SIGNOFF_CORES  ?= 8
 
-.PHONY: all ci ci-tests ci-flow bench test model-test occ occ-netlist latency xcheck checks model place clean signoff own-checks depth
+.PHONY: all ci ci-tests ci-flow bench test model-test occ occ-netlist latency xcheck checks model place clean signoff own-checks depth reset-cases
 
 all: flow-place
 
@@ -38,6 +38,10 @@ latency:
 # Line rate at reorder depths 2, 4 and 8
 depth:
 	python3 tests/depth/run_depth.py --out build/depth
+
+# Reset cases that the frozen RTL fails
+reset-cases:
+	python3 tests/reset_cases/run_reset_cases.py --out build/reset_cases
 
 # No unknown control output after the resets
 xcheck:
@@ -84,6 +88,7 @@ own-checks:
 	$(OWN_CHECK) reset_xcheck python3 tests/xcheck/run_xcheck.py --out build/xcheck
 	$(OWN_CHECK) occ_pulses python3 tests/occ/run_occ.py --out build/occ
 	$(OWN_CHECK) latency python3 tests/latency/run_latency.py --out build/latency
+	$(OWN_CHECK) reset_cases python3 tests/reset_cases/run_reset_cases.py --out build/reset_cases
 	$(OWN_CHECK) clock_tree python3 scripts/check_clock_tree.py --odb $(FINAL_RESULTS)/6_final.odb \
 		--out build/clockcheck/final $(if $(wildcard build/signoff/pollock_pfe/parasitics/*.spef),--spef-dir build/signoff/pollock_pfe/parasitics,--extract)
 	$(OWN_CHECK) slvt_share python3 scripts/check_cells.py --out build/clockcheck/cells.txt $(FINAL_RESULTS)/6_final.odb

@@ -27,7 +27,9 @@ plan, and rows P1 onwards are faults found during the work.
        short period can still overload one bank; it loses beats with the
        loss counted and marked, and the throughput target is stated for
        random payload.
-     - bench ``test=duplicates``; queueing study, periodic payload
+     - bench ``test=loss``, in its merged lookups step (zero padding and
+       one repeated byte) and its periodic payload step (beats lost,
+       counted and closed); queueing study in the plan, periodic payload
    * - R2
      - The queue holds one candidate X whose read is issued in cycle n. The
        queue counts as empty in cycle n+1, and candidate Y takes the bypass
@@ -35,7 +37,9 @@ plan, and rows P1 onwards are faults found during the work.
      - high
      - Every word passes the queue read stage, and the bypass is taken only
        when nothing is stored, buffered or being read.
-     - bench ``test=queue``
+     - bench ``test=queue``, in its step with a new candidate right behind
+       one being read; Murphi message model (rule
+       ``BYPASS_WAITS_FOR_READ``)
    * - R3
      - The FIFO entry has no room for a loss count. After a drop, later
        beats of the packet get offsets that are too early, n-grams join
@@ -45,7 +49,8 @@ plan, and rows P1 onwards are faults found during the work.
      - After a loss the ingress discards up to the next start and marks it.
        The core closes the open packet with a closing candidate. Lost beats
        are counted in a Gray-coded counter read through a synchronizer.
-     - bench ``test=duplicates``, ``test=queue``
+     - bench ``test=loss``, periodic payload step, and ``test=queue``, full
+       queue step (closing candidate with the loss flag, ``BEATS_DROPPED``)
    * - R4
      - ``HANDOFF_CREDITS`` loaded only at reset holds its reset value, so a
        receiver with a 4-word buffer overflows. ``prst_n`` alone reloads 8
@@ -54,14 +59,17 @@ plan, and rows P1 onwards are faults found during the work.
      - The link sends while the uncredited count is below
        ``HANDOFF_CREDITS``, which is written only while disabled.
        ``prst_n`` is also the link reset, and the receiver is reset with it.
-     - bench ``test=queue``, ``test=resets``
+     - bench ``test=queue``, credit limits 1, 2, 4 and 5 and writes while
+       enabled; ``test=resets``, ``prst_n`` alone with words outstanding
+       and 8 words sent after it
    * - R5
      - Both FIFO pointers are at 5. ``lrst_n`` alone zeroes the write
        pointer, and the read side sees 27 entries and reads stale beats.
      - high
      - Pointers are zeroed only by the joint reset. A one-sided reset keeps
        both, and the side that leaves reset discards up to the next start.
-     - bench ``test=resets``
+     - bench ``test=resets``, ``lrst_n`` alone in mid-packet;
+       ``test=sweep``, ``lrst_n`` in each ``lclk`` cycle of a beat crossing
    * - R6
      - The core samples ``reg_addr`` and ``reg_wdata`` from the pins about
        two ``rclk`` cycles after the request, so ``rrst_n`` in that window
@@ -70,7 +78,9 @@ plan, and rows P1 onwards are faults found during the work.
      - The bridge loads an ``rclk`` holding register at launch, and the core
        reads only that. ``rrst_n`` drops the request, and no new request is
        accepted until the acknowledge has fallen.
-     - bench ``test=resets``, ``test=reset_sweep``
+     - bench ``test=resets``, ``rrst_n`` alone during accesses and during a
+       table write; ``test=sweep``, ``rrst_n`` in each ``rclk`` cycle of a
+       write, with the neighbouring seeds read back
    * - R7
      - The SRAM pins lie on its 42 um edge. Four face-to-face pairs with
        10 um channels need 174 um, more than the north leg of a 260 um
@@ -79,7 +89,9 @@ plan, and rows P1 onwards are faults found during the work.
      - A first outline of about 300 x 200 um shaped by the macro rows.
        North-leg pairs are MX and R180. The east leg holds a 2 x 2 block of
        pairs with a 20 um shared channel.
-     - floorplan check in CI
+     - floorplan check (``scripts/check_floorplan.py``, SRAM slots and
+       orientations) in ``make ci-place``, passed in the CI placement run
+       and on run ``route_r3``
    * - R8
      - The crossbar and the ``pclk`` flip-flops were undercounted. The
        recount is about 68,000 cells at ``REORDER_DEPTH`` 4, which no longer
@@ -87,7 +99,9 @@ plan, and rows P1 onwards are faults found during the work.
      - medium
      - The first synthesis sets ``REORDER_DEPTH`` to come nearest 50,000
        cells, and the outline follows from that count.
-     - synthesis records in runs/
+     - synthesis record in runs/ (Reorder depth and cell count), where
+       depth 2 comes nearest at 95,538 cells; the outline holds 48.1%
+       starting utilization in run ``route_r3``
    * - R9
      - Insertion delay through the OCC to the farthest bank is about 345 ps
        on a 260 um outline and 365 to 385 ps on 300 um, against 350 ps.
@@ -95,14 +109,17 @@ plan, and rows P1 onwards are faults found during the work.
      - Budget of 60, 180 and 110 ps for OCC, trunk and leaves, SLVT allowed
        in the OCCs and the tree, trunk on M5 and above with a non-default
        rule, ``pclk`` pin below the inner corner.
-     - clock tree script (not run yet)
+     - Not met. The clock-tree check of run ``route_r3`` gives ``pclk``
+       insertion 420.4 ps at SS against 350 ps, and the miss stays open in
+       sign-off. ``lclk`` meets at 343.3 ps.
    * - R10
      - The slot count W + 6 ignores transport registers in the
        issue-to-retire loop. At W = 2 one added stage drops beats.
      - medium
      - Slots are W + L, with L from the latency table, and the queueing
        study sets the FIFO depth at W = 2 with the final L.
-     - queueing study; bench ``test=workload``
+     - queueing study in the plan (rows with L = 7); bench
+       ``test=workload``, 1.500 ``pclk`` cycles per beat and no beat lost
    * - D1
      - Software has written the table address and the low data half, and
        the write of the high half is in the bridge when ``prst_n`` alone is
@@ -114,7 +131,14 @@ plan, and rows P1 onwards are faults found during the work.
        is acknowledged and takes effect once or not at all, none starts
        while the core is in reset, and the core acts only on a request
        that it has seen low since its reset.
-     - bench ``test=resets``, ``test=reset_sweep``
+     - bench ``test=sweep``, ``prst_n`` in each ``rclk`` cycle of an access
+       (acknowledge and seed value); ``test=resets``, its last step, which
+       asserts ``prst_n`` alone at 32 points of a ``TABLE_DATA_HI`` write
+       and runs only with ``+reset_cases`` in ``make reset-cases``. Listed
+       miss (``reset_cases``): that step fails on the frozen RTL. The target word is
+       never torn, but at 2 of the 32 points the write reaches the SRAM as
+       row 0 with zero data, because the table bank's pending write and
+       grant registers are not reset.
    * - D2
      - Software loads the table while disabled and enables in the middle
        of a packet. Whether disable stalls or discards, and where the byte
@@ -124,7 +148,8 @@ plan, and rows P1 onwards are faults found during the work.
      - ``ENABLE`` is sampled at each start. A disabled block reads and
        discards whole packets without counting them, and a packet accepted
        at its start is processed to its end.
-     - bench ``test=enable``
+     - bench ``test=edges``, ``ENABLE`` cleared and set in mid-packet and
+       ``STATUS`` around a discarded packet
    * - D3
      - ``lrst_n`` and ``prst_n`` overlap for 1 ns. ``pclk`` sees both and
        zeroes its pointer, ``lclk`` sees none and keeps its pointer at 5, so
@@ -132,14 +157,24 @@ plan, and rows P1 onwards are faults found during the work.
      - high
      - The pointers are zeroed by a handshake that the ``pclk`` side starts,
        so both are zeroed or neither.
-     - bench ``test=enable`` (overlap case)
+     - bench ``test=sweep``, its last step, which overlaps the resets by 1
+       and 8 ns in both orders and enables the block as the core leaves
+       reset, run only with ``+reset_cases`` in ``make reset-cases``. No
+       stale beat was seen. Listed miss (``reset_cases``): the step fails on the
+       frozen RTL, because with ``lrst_n`` released last a start on the
+       fourth or fifth ``lclk`` edge after it is lost while the pointer
+       zeroing finishes. A one-sided zeroing that the reader empties within
+       the first 30 ns would still go unseen.
    * - D4
      - One gap bit cannot tell a FIFO loss from an ``lrst_n`` truncation, so
        one cause is always reported wrongly.
      - medium
      - The FIFO entry carries two marks (160 bits), and the closing
        candidate carries the loss flag, the truncated flag or both.
-     - bench ``test=duplicates``, ``test=resets``
+     - bench ``test=loss``, periodic payload step (loss flag alone) and its
+       step with a FIFO loss and ``lrst_n`` in one packet (both flags);
+       ``test=resets``, ``lrst_n`` alone in mid-packet (truncated flag
+       alone)
    * - D5
      - Nothing separates ``scan_en`` edges from the launch pulse or the
        first shift edge. The ``lclk`` OCC can miss the first shift edge, and
@@ -149,7 +184,10 @@ plan, and rows P1 onwards are faults found during the work.
      - The tester keeps ``tclk`` low for 20 ns after ``scan_en`` rises, the
        OCC waits a stated launch delay after ``scan_en`` falls, and the
        capture constraints bound ``scan_en`` to every flip-flop by it.
-     - OCC simulation at the tester limits; capture-mode constraints
+     - OCC simulation (``make occ``) with ``tclk`` low for 20 ns, launch at
+       least 5.2 periods after ``scan_en`` falls; capture-mode timing of run
+       ``route_r3``, where the 10,861 paths from ``scan_en`` meet setup at
+       SS (worst +741 ps)
    * - D6
      - After ``prst_n`` alone the ``lclk`` drop counter still holds 100 and
        the register reads 100 again. After ``lrst_n`` alone the counter jumps
@@ -158,7 +196,9 @@ plan, and rows P1 onwards are faults found during the work.
      - The ``lclk`` counter is cleared only by the joint reset. The core
        adds differences from its last synchronized value, and ``prst_n``
        clears the total and reloads the reference.
-     - bench ``test=resets``
+     - bench ``test=resets``, ``prst_n`` alone in mid-traffic, where beats
+       lost during the reset must not be counted; ``test=loss``, ``lrst_n``
+       alone and ``prst_n`` alone after beats were dropped
    * - P1
      - The beat reader reserved a slot from the FIFO read on, so a slot was
        held for about 9 cycles instead of 6. The queueing model sustained
@@ -166,7 +206,8 @@ plan, and rows P1 onwards are faults found during the work.
      - high
      - Issue takes a beat only in a cycle that starts with a free slot, and
        the hash and read stages hold. The model now sustains 1.406.
-     - queueing study; bench ``test=workload``
+     - queueing study in the plan (1.406 at W = 2); bench
+       ``test=workload``, 1.500 ``pclk`` cycles per beat and no beat lost
    * - P2
      - A table request that the conflict window latches again while the
        register file still holds it is performed twice, and the second
@@ -174,7 +215,10 @@ plan, and rows P1 onwards are faults found during the work.
      - medium
      - An access starts on the rising edge of ``table_request``, which falls
        for at least one cycle between accesses.
-     - Murphi message model; bench ``test=registers``
+     - Murphi message and pipeline models (rule
+       ``TABLE_REQUEST_TAKEN_ONCE``). The bench does not see it, because a
+       mutant that takes a held request again survived every bench run in
+       the sign-off of run ``route_r3``.
    * - P3
      - With the slot hold in place, ``STATUS`` read idle for one cycle after
        the last beat of a packet left the read stage, because the conflict
@@ -182,16 +226,23 @@ plan, and rows P1 onwards are faults found during the work.
      - low
      - The reader stays busy for the beat's first cycle in the hash
        register.
-     - unit test of the reader; not seen by a bench run
+     - Not covered. There is no unit test of the beat reader, and the
+       bench reads ``STATUS`` only once traffic has settled, so a one-cycle
+       idle is not seen.
    * - P4
      - The test enables of the FIFO and request store clock gates were tied
        low, so about 5,900 flip-flops would get no clock while scan shifts.
      - high
      - The test enables are driven from ``test_mode`` and ``scan_en``.
-     - bench ``test=modes``; scan chain check in CI
+     - bench ``test=modes``, shift on ``tclk`` with a packet held at the
+       ingress; scan shift simulation (``tests/scan/run_scan.py``) on run
+       ``route_r3``, which checks the clock of every chain element. A
+       mutant that ties one FIFO entry's test enable low survived the bench
+       in that sign-off.
    * - P5
      - The first placement failed by 65 ps on a path from the ``pclk``
        reset synchronizer through the read enable into 152 data flip-flops.
      - medium
      - The data registers load without the reset term.
-     - placement record in runs/
+     - placement record in runs/ (Placement at depth 2, After the beat
+       reader change), +2.1 ps after placement repair

@@ -147,6 +147,7 @@ package pfe_tb_pkg;
         bit          loss_window;
         logic [7:0]  closing_must;
         logic [7:0]  closing_may;
+        logic [7:0]  closing_flags;
         int          next_beat;
         bit          seen;
 
@@ -161,6 +162,7 @@ package pfe_tb_pkg;
             loss_window = 0;
             closing_must = 0;
             closing_may = 0;
+            closing_flags = 0;
             next_beat = 0;
             seen = 0;
         endfunction
@@ -316,6 +318,7 @@ package pfe_tb_pkg;
                 return 0;
             if (first_required(p, p.next_beat, j) >= 0)
                 return 0;
+            p.closing_flags = flags;
             account(p, j, j);
             void'(queue.pop_front());
             return 1;

@@ -259,6 +259,8 @@
         logic [17:0] forced [$];
         int closings_before;
         logic [31:0] dropped;
+        logic [31:0] value;
+        packet_record cut;
         note("loss: table rows 0 of every bank");
         for (int w = 0; w < 4096; w++) begin
             plan[w] = '0;
@@ -330,6 +332,71 @@
             bench_fail("loss: periodic payload lost no beat or gave no closing candidate");
         check_counters("loss, periodic payload");
         expect_status(32'h3, "loss, after the loss");
+
+        // Check that lrst_n alone keeps BEATS_DROPPED
+        note($sformatf("loss: lrst_n alone with BEATS_DROPPED at %0d", dropped));
+        #0.4;
+        lrst_n = 1'b0;
+        #(16.0 * lclk_period + 0.05);
+        lrst_n = 1'b1;
+        repeat (4)
+            @(posedge lclk);
+        expect_register(REG_BEATS_DROPPED, dropped, "loss, BEATS_DROPPED right after lrst_n alone");
+        void'(push_traffic(60, 8, 0, 0, 0));
+        settle("loss, traffic after lrst_n alone");
+        expect_register(REG_BEATS_DROPPED, dropped, "loss, BEATS_DROPPED after lrst_n alone and traffic");
+        check_counters("loss, after lrst_n alone");
+
+        // Lose beats of a long periodic packet, then cut it with lrst_n before its end
+        note("loss: FIFO loss and lrst_n in one packet");
+        period_pair = pairs[5][0];
+        period_other = pairs[5][1];
+        loss_window = 1'b1;
+        push_packet(800, 6, 0);
+        wait_sampled(1);
+        cut = current;
+        if (cut == null)
+            bench_fail("bench error: the periodic packet was not modelled");
+        do
+            u_registers.read(REG_BEATS_DROPPED, value);
+        while (value == dropped && u_ingress.backlog() > 200);
+        if (value == dropped)
+            bench_fail($sformatf("loss: %s lost no beat in its first 600 beats", cut.name()));
+        u_ingress.discard();
+        repeat (2)
+            @(posedge lclk);
+        #0.3;
+        lrst_n = 1'b0;
+        loss_window = 1'b0;
+        note($sformatf("loss: lrst_n asserted after beat %0d of %s, BEATS_DROPPED %0d", cut.beats() - 1, cut.name(), value));
+        #(16.0 * lclk_period + 0.05);
+        lrst_n = 1'b1;
+        repeat (4)
+            @(posedge lclk);
+        push_packet(3, 0, 0);
+        settle("loss, FIFO loss and lrst_n in one packet");
+        if (cut.closing_flags !== (FLAG_LOSS | FLAG_TRUNC))
+            bench_fail($sformatf("loss: %s lost beats at the FIFO and was then cut by lrst_n, but its closing candidate has flags %02h, expected %02h (loss and truncated)",
+                                 cut.name(), cut.closing_flags, FLAG_LOSS | FLAG_TRUNC));
+        check_counters("loss, FIFO loss and lrst_n in one packet");
+        u_registers.read(REG_BEATS_DROPPED, dropped);
+
+        // Check that prst_n alone clears BEATS_DROPPED and that drops from before it are not counted again
+        note($sformatf("loss: prst_n alone with BEATS_DROPPED at %0d", dropped));
+        @(posedge pclk);
+        #0.3;
+        prst_n = 1'b0;
+        #(48.0 * pclk_period + 0.05);
+        prst_n = 1'b1;
+        repeat (4)
+            @(posedge rclk);
+        expect_register(REG_BEATS_DROPPED, 32'h0, "loss, BEATS_DROPPED right after prst_n alone");
+        write_seeds(values);
+        set_enable(1'b1);
+        void'(push_traffic(60, 8, 0, 0, 0));
+        settle("loss, traffic after prst_n alone");
+        expect_register(REG_BEATS_DROPPED, 32'h0, "loss, BEATS_DROPPED after prst_n alone and traffic");
+        check_counters("loss, after prst_n alone");
     endtask
 
     // Register kinds, address decode, table writes and probes during traffic
@@ -593,6 +660,99 @@
         check_counters("queue, after the full queue");
     endtask
 
+    // Read one table bit through PROBE
+    task automatic read_table_bit(logic [17:0] address, output bit value);
+        logic [31:0] data;
+        u_registers.write(REG_TABLE_ADDR, 32'(address));
+        table_address_model = address;
+        u_registers.write(REG_PROBE, random.word());
+        u_registers.read(REG_PROBE, data);
+        if (data[31:1] != 0)
+            bench_fail($sformatf("PROBE of table bit %05h reads %08h, bits 31:1 must be zero", address, data));
+        probe_model = data[0];
+        value = data[0];
+    endtask
+
+    // Table writes that took effect against prst_n
+    int table_writes_taken = 0;
+
+    // Write the complement of table word target with prst_n falling at a set point of the
+    // TABLE_DATA_HI access. Bits 3 and 40 of the word differ from bits 17 and 59, so a word
+    // that is neither old nor new, zero included, shows in the four bits probed. Row 0 of
+    // the word's bank and of bank 0 hold ones at bits 5 and 37, where a write with the
+    // registers already reset would land.
+    task automatic table_write_against_prst(int target, int rclk_edges, int pclk_edges);
+        int          probed [4] = '{3, 17, 40, 59};
+        int          guards [2];
+        logic [63:0] old_word;
+        logic [63:0] new_word;
+        logic [31:0] value;
+        bit          completed;
+        bit [3:0]    seen;
+        bit [3:0]    old_bits;
+        bit [3:0]    new_bits;
+        bit          guard_bit;
+        realtime     taken;
+        string       where;
+        old_word = table_word[target];
+        new_word = ~old_word;
+        u_registers.write(REG_TABLE_ADDR, {14'b0, 12'(target), 6'(random.word())});
+        u_registers.write(REG_TABLE_DATA_LO, new_word[31:0]);
+
+        // Assert prst_n alone during the write
+        fork
+            u_registers.access(1'b1, REG_TABLE_DATA_HI, new_word[63:32], value, completed);
+            begin
+                @(u_registers.raised);
+                @(posedge rclk);
+                taken = $realtime;
+                repeat (rclk_edges - 1)
+                    @(posedge rclk);
+                repeat (pclk_edges)
+                    @(posedge pclk);
+                #0.2;
+                prst_n = 1'b0;
+                where = $sformatf("prst_n fell %0.2f ns after the rclk edge that took the request", $realtime - taken);
+                #(48.0 * pclk_period + 0.05);
+                prst_n = 1'b1;
+            end
+        join
+        if (!completed)
+            bench_fail($sformatf("resets: a TABLE_DATA_HI write was not acknowledged; %s", where));
+
+        // Check that the write was not taken again after the reset
+        u_registers.read(REG_TABLE_DATA_HI, value);
+        if (value !== 32'h0)
+            bench_fail($sformatf("resets: TABLE_DATA_HI reads %08h after prst_n, expected 0 from the reset; %s", value, where));
+
+        // Probe the word; it must be the old or the new word
+        foreach (probed[b]) begin
+            read_table_bit({12'(target), 6'(probed[b])}, seen[b]);
+            old_bits[b] = old_word[probed[b]];
+            new_bits[b] = new_word[probed[b]];
+        end
+        if (seen == new_bits) begin
+            table_word[target] = new_word;
+            table_writes_taken++;
+        end else if (seen != old_bits)
+            bench_fail($sformatf("resets: table word %03h is torn after its TABLE_DATA_HI write met prst_n: bits 3, 17, 40 and 59 read %b %b %b %b, the old word %016h gives %b %b %b %b and the new word %016h gives %b %b %b %b; %s",
+                                 target, seen[0], seen[1], seen[2], seen[3],
+                                 old_word, old_bits[0], old_bits[1], old_bits[2], old_bits[3],
+                                 new_word, new_bits[0], new_bits[1], new_bits[2], new_bits[3], where));
+
+        // Probe row 0 of the word's bank and of bank 0
+        guards[0] = target & 32'hF00;
+        guards[1] = 0;
+        foreach (guards[g])
+            for (int bit_index = 5; bit_index < 64; bit_index += 32) begin
+                read_table_bit({12'(guards[g]), 6'(bit_index)}, guard_bit);
+                if (guard_bit !== table_word[guards[g]][bit_index])
+                    bench_fail($sformatf("resets: table word %03h (row 0 of bank %0d) bit %0d reads %0d, expected %0d, after a TABLE_DATA_HI write to word %03h met prst_n; %s",
+                                         guards[g], guards[g] / 256, bit_index, guard_bit,
+                                         table_word[guards[g]][bit_index], target, where));
+            end
+    endtask
+
     // Each reset alone in mid-traffic, with an access right after it
     task automatic test_resets();
         logic [31:0] value;
@@ -606,6 +766,7 @@
         logic [63:0] new_word;
         bit saw_old;
         bit saw_new;
+        int target;
         note("resets: table rows 0 of every bank");
         set_up(8'h00, 1'b0, 75);
         u_receiver.delay = 1;
@@ -783,6 +944,24 @@
         else
             note("resets: the abandoned table write had no effect");
         check_register_model("after rrst_n");
+
+        // Run only with +reset_cases, because the frozen RTL fails it and the sign-off bench runs must pass (design review D1)
+        if ($test$plusargs("reset_cases")) begin
+            // Assert prst_n in each pclk cycle after a TABLE_DATA_HI request is taken, then in each later rclk cycle
+            note("resets: prst_n alone across a table write");
+            target = 256 * random.between(1, 15) + random.between(1, 255);
+            write_table_word(target, (table_data(50) | 64'h0000_0100_0000_0008) & ~64'h0800_0000_0002_0000, 1'b0);
+            write_table_word(target & 32'hF00, table_word[target & 32'hF00] | 64'h0000_0020_0000_0020, 1'b0);
+            write_table_word(0, table_word[0] | 64'h0000_0020_0000_0020, 1'b0);
+            table_writes_taken = 0;
+            for (int k = 0; k < 24; k++)
+                table_write_against_prst(target, 1, k);
+            for (int k = 2; k < 10; k++)
+                table_write_against_prst(target, k, 0);
+            note($sformatf("resets: table word %03h written whole by %0d of 32 writes against prst_n, untouched by the rest",
+                           target, table_writes_taken));
+            check_register_model("after prst_n across a table write");
+        end
     endtask
 
     // Joint reset from a random state, resets in each cycle of a crossing, overlapping resets
@@ -1007,6 +1186,92 @@
             void'(push_traffic(60, 8, 0, 0, 0));
             settle("sweep, traffic after overlapping resets");
             check_counters("sweep, traffic after overlapping resets");
+        end
+
+        // Run only with +reset_cases, because the frozen RTL fails it and the sign-off bench runs must pass (design review D3)
+        if ($test$plusargs("reset_cases")) begin
+            // Overlap the resets again, with ENABLE written during prst_n so that it is set as soon
+            // as the core leaves reset. Every FIFO entry holds a one-beat packet that hits, so a
+            // stale entry read once ENABLE is set gives a candidate that no packet expects.
+            note("sweep: overlapping lrst_n and prst_n, enabled straight after prst_n");
+            for (int round = 0; round < 4; round++) begin
+                bit lrst_first;
+                realtime overlap;
+                int made;
+                packet_record newest;
+                packet_record early [$];
+                int early_edge [$];
+                bit early_required [$];
+                lrst_first = round % 2 == 0;
+                overlap = (round < 2) ? 1.0 : 8.0;
+
+                // Fill the FIFO entries with one-beat packets
+                for (int n = 0; n < 20 + 3 * round; n++)
+                    u_ingress.push(1'b1, 1'b1, 4'h0, new_flow(), random.beat_data());
+                settle("sweep, one-beat packets before overlapping resets");
+
+                // Overlap the resets, raise the ENABLE write 60 ns into prst_n, send beats at once
+                fork
+                    begin
+                        if (lrst_first) begin
+                            lrst_n = 1'b0;
+                            #30.0;
+                        end
+                        prst_n = 1'b0;
+                        #60.0;
+                        enable_next = 1'b1;
+                        enable_flux = 1'b1;
+                        u_registers.write(REG_CONTROL, 32'h1);
+                        enable_model = 1'b1;
+                        enable_flux = 1'b0;
+                    end
+                    begin
+                        if (lrst_first) begin
+                            #(30.0 + overlap);
+                            lrst_n = 1'b1;
+                            #(100.0 - overlap);
+                            prst_n = 1'b1;
+                        end else begin
+                            #(100.0 - overlap);
+                            lrst_n = 1'b0;
+                            #(overlap);
+                            prst_n = 1'b1;
+                            #99.0;
+                            lrst_n = 1'b1;
+                        end
+                        void'(push_traffic(30, 3, 0, 0, 0));
+
+                        // Mark packets that start within 12 lclk edges after lrst_n rises as optional
+                        // to the scoreboard, so that a lost one is reported below with its start edge
+                        made = packets_made;
+                        if (!lrst_first)
+                            repeat (12) begin
+                                @(posedge lclk);
+                                #0.05;
+                                if (packets_made > made) begin
+                                    made = packets_made;
+                                    newest = board.queue[board.queue.size() - 1];
+                                    early.push_back(newest);
+                                    early_edge.push_back(edges_since_release);
+                                    early_required.push_back(!newest.optional);
+                                    newest.optional = 1'b1;
+                                end
+                            end
+                    end
+                join
+                note($sformatf("sweep: %s first, overlap %0.1f ns, ENABLE set after prst_n",
+                               lrst_first ? "lrst_n" : "prst_n", overlap));
+
+                // Send later beats, which must all arrive
+                void'(push_traffic(60, 4, 0, 0, 0));
+                settle("sweep, traffic straight after overlapping resets");
+                foreach (early[e])
+                    if (early_required[e] && candidates_of(early[e]) > 0 && !early[e].seen)
+                        bench_fail($sformatf("sweep: %s, whose start was sampled on lclk edge %0d after lrst_n rose, gave no candidate, though a start from the fourth edge on must be accepted (prst_n first, resets overlapping by %0.1f ns)",
+                                             early[e].name(), early_edge[e], overlap));
+                check_counters("sweep, traffic straight after overlapping resets");
+                expect_status(32'h3, "after overlapping resets and an early ENABLE");
+            end
         end
     endtask
 

@@ -8,57 +8,16 @@ import os
 import pathlib
 import re
 import shutil
-import subprocess
 import sys
-import threading
 import time
 
 ROOT = pathlib.Path(__file__).resolve().parents[2]
 HERE = pathlib.Path(__file__).resolve().parent
-KIT_RAM = "platforms/asap7/verilog/fakeram_256x64.v"
-CLOCK_GATE = ROOT / "tests" / "latency" / "icg_latch.v"
+sys.path.insert(0, str(ROOT / "tests"))
+
+from bench_build import build_bench, collect_sources, stream
+
 DEPTH_LINE = re.compile(r"(parameter\s+int\s+REORDER_DEPTH\s*=\s*)\d+")
-LARGE_SOURCE = 4_000_000
-WARNINGS = ["-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP",
-            "-Wno-TIMESCALEMOD", "-Wno-ZERODLY"]
-
-
-def stream(command, log, prefix, timeout, cwd=ROOT):
-    """Run a command, echo and keep its lines, and kill it at the timeout."""
-    lines = []
-    process = subprocess.Popen(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT,
-                               text=True, cwd=cwd)
-    timer = threading.Timer(timeout, process.kill)
-    timer.start()
-    try:
-        for line in process.stdout:
-            line = line.rstrip()
-            lines.append(line)
-            if prefix is not None:
-                print(prefix + line, flush=True)
-        process.wait()
-    finally:
-        expired = not timer.is_alive()
-        timer.cancel()
-    log.write_text("\n".join(lines) + "\n")
-    return process.returncode, lines, expired
-
-
-def write_models(folder, flow_home):
-    """Write the SRAM and clock gate models, with the kit RAM's OR write corrected."""
-    kit_ram = pathlib.Path(flow_home) / KIT_RAM
-    if not kit_ram.is_file() or not CLOCK_GATE.is_file():
-        return f"models not found ({kit_ram}, {CLOCK_GATE})"
-    text = kit_ram.read_text()
-    wrong = "mem[addr_in] <= (wd_in) | (mem[addr_in]);"
-    if text.count(wrong) != 1:
-        return f"write statement not found in {kit_ram}"
-
-    # The kit model ORs each write into the old word, where the macro replaces it
-    text = text.replace(wrong, "mem[addr_in] <= (wd_in);")
-    models = folder / "models.sv"
-    models.write_text(text + "\n" + CLOCK_GATE.read_text())
-    return None
 
 
 def run_depth(depth, args, design, folder):
@@ -76,61 +35,22 @@ def run_depth(depth, args, design, folder):
         return row, [f"{count} REORDER_DEPTH defaults in {top}"]
     (folder / "pollock_pfe.sv").write_text(text)
 
-    # Collect the sources
-    problem = write_models(folder, args.flow_home)
+    # Collect the sources and build
+    sources, problem = collect_sources(design, folder, args.flow_home,
+                                       {"rtl/pollock_pfe.sv": folder / "pollock_pfe.sv"},
+                                       [HERE / "depth_probe.sv"])
     if problem:
         return row, [problem]
-    sources = [folder / "models.sv"]
-    for name in design["files"]:
-        path = folder / "pollock_pfe.sv" if name == "rtl/pollock_pfe.sv" else ROOT / name
-        sources.append(path)
-    sources += [ROOT / name for name in design["bench"]["files"]]
-    sources.append(HERE / "depth_probe.sv")
-    missing = [str(path) for path in sources if not path.is_file()]
-    if missing:
-        return row, ["missing sources: " + " ".join(missing)]
-
-    # Verilate and compile as the sign-off bench is built
-    print(f"depth {depth}: building in {folder}", flush=True)
-    started = time.monotonic()
-    objects = folder / "obj"
-    if objects.exists():
-        shutil.rmtree(objects)
-    command = ["verilator", "--timing", "--timescale", design["bench"]["timescale"]] + WARNINGS
-    command += ["-DFUNCTIONAL", "-DUNIT_DELAY=", "--Mdir", str(objects), "--cc", "--main", "--exe",
-                "--prefix", "Vbench", "--top-module", design["bench"]["top"], "-o", "bench",
-                "--x-initial", "unique", "--x-assign", "unique",
-                "--output-groups", "4", "--output-split-cfuncs", "1000"]
-    command += ["-I" + str(ROOT / name) for name in design["bench"]["inc"]]
-    command += ["-I" + str(ROOT / "rtl")] + [str(path) for path in sources]
-    code, lines, expired = stream(command, folder / "verilate.log", None, args.build_timeout)
-    if code != 0 or expired:
-        print("\n".join(lines[-20:]))
-        return row, [f"verilator exit {code}{', timed out' if expired else ''}, see {folder / 'verilate.log'}"]
-    print(f"depth {depth}: verilated, compiling on {args.threads} jobs", flush=True)
-
-    # Move the largest generated files to the unoptimized class, because gcc takes several minutes
-    # on them at -O1. The sign-off bench build leaves its longest function unoptimized too.
-    classes = objects / "Vbench_classes.mk"
-    large = [path.stem for path in objects.glob("Vbench___024root__*.cpp")
-             if path.stat().st_size > LARGE_SOURCE and not path.stem.endswith("Slow")]
-    if large:
-        with open(classes, "a") as handle:
-            handle.write(f"\nVM_CLASSES_FAST := $(filter-out {' '.join(large)},$(VM_CLASSES_FAST))\n")
-            handle.write(f"VM_CLASSES_SLOW += {' '.join(large)}\n")
-
-    command = ["make", "-s", "-C", str(objects), "-f", "Vbench.mk", "-j", str(args.threads),
-               "OPT_FAST=-O1", "OPT_GLOBAL=-O1", "OBJCACHE="]
-    code, lines, expired = stream(command, folder / "compile.log", None, args.build_timeout)
-    row["build_s"] = f"{time.monotonic() - started:.0f}"
-    if code != 0 or expired:
-        print("\n".join(lines[-20:]))
-        return row, [f"compile exit {code}{', timed out' if expired else ''}, see {folder / 'compile.log'}"]
-    print(f"depth {depth}: built in {row['build_s']} s", flush=True)
+    bench, seconds, problem = build_bench(f"depth {depth}", folder, design, sources,
+                                          args.threads, args.build_timeout)
+    if seconds is not None:
+        row["build_s"] = seconds
+    if problem:
+        return row, [problem]
 
     # Run the workload with the first clock's period last, as sign-off does
     period = design["clocks"][0]["period_ns"]
-    command = [str(objects / "bench"), f"+verilator+seed+{args.seed}",
+    command = [str(bench), f"+verilator+seed+{args.seed}",
                "+test=workload", f"+seed={args.seed}", f"+period_ns={period}"]
     print(f"depth {depth}: running {' '.join(command)}", flush=True)
     started = time.monotonic()
