@@ -1,22 +1,24 @@
 # Routed-database ECO
-#
-# Repairs what the routed parasitics show and the global-route estimates
-# did not: slew, setup, and hold at both corners under the flow's
-# constraints. New and resized cells are legalized with the rest of the
-# layout locked, the nets whose pins changed or moved get new global
-# routes, and the design is routed again in detail from the guides.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_1_grt.sdc
 set block [ord::get_db_block]
 
-# Extract the routed wires and read them into both corners
+# Extract a database into both corners
+# Extraction rewrites the wires of the database that it reads and drops
+# every patch of the router (210,826 on the route_r3 layout), after which
+# detailed routing found 4.8 million violations and unconnected pins. So
+# it runs in a session of its own, on a database that has been written.
 # The kit's extraction rules hold one corner, so one SPEF serves both.
-define_process_corner -ext_model_index 0 X
-proc pfe_extract {tag} {
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
+proc pfe_extract {odb tag} {
     set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
-    write_spef $spef
+    puts "eco: extracting $odb"
+    exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit << "
+        read_db $odb
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $::env(RCX_RULES)
+        write_spef $spef
+    " >@stdout 2>@stdout
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
@@ -30,14 +32,13 @@ proc pfe_report {tag} {
     puts "eco: $tag, [sta::max_slew_violation_count] slew and [sta::max_capacitance_violation_count] capacitance violations"
 }
 
-pfe_extract before
+pfe_extract $::env(RESULTS_DIR)/5_3_fillcell.odb before
 # The port budgets follow the routed tree
 set ::clock_tree_built 1
 read_sdc $::env(PFE_SDC_FILE)
 pfe_report before
 
-# Take the fillers out, then keep what is there: each cell's master and
-# place, and each net's pins
+# Record each cell's master and place, and each net's pins
 remove_fillers
 proc pfe_net_pins {net} {
     set pins {}
@@ -60,10 +61,26 @@ foreach net [$block getNets] {
     }
 }
 
+# Set routing layers and capacity as global route did
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
 global_route -start_incremental
 
-# Slew and capacitance first, then setup, then hold
+# Repair slew and capacitance, then setup, then hold
+# A net that the repair changes loses its extracted parasitics, and without
+# a source for new ones it is timed on wire-load models (EST-0027), which
+# made the moves look better than they were: setup read 10.2 ps after repair
+# and -83.7 ps once routed. So changed nets are estimated from their
+# placement (their global routes can miss a pin, RSZ-0074), and every
+# other net keeps its extraction.
+est::set_parasitics_src placement
+set_dont_use $::env(DONT_USE_CELLS)
 repair_design_helper
+
+# Keep 10 ps of setup for the detailed wires of the changed nets
+set ::env(SETUP_SLACK_MARGIN) 10
 repair_timing_helper -setup
 repair_timing_helper -hold
 pfe_report repaired
@@ -84,11 +101,17 @@ foreach inst $unchanged {
 }
 check_placement -verbose
 
-# Remove the wires of every net whose pins changed or moved
+# Count changed cells and collect their nets
+set added 0
+set changed 0
 set touched {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} {
+    if {![dict exists $before $name]} {
+        incr added
+    } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
+        incr changed
+    } else {
         continue
     }
     foreach iterm [$inst getITerms] {
@@ -98,64 +121,95 @@ foreach inst [$block getInsts] {
         }
     }
 }
-foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pfe_net_pins $net])} {
-        dict set touched $name $net
-    }
-}
-set added 0
-set changed 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $before $name]} {
-        incr added
-    } elseif {[dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
-        incr changed
-    }
-}
 set removed 0
 foreach name [dict keys $before] {
     if {[$block findInst $name] eq "NULL"} {
         incr removed
     }
 }
-# The router takes every net that has a guide as unrouted and lays its
-# wires over any that are left, which gave 4.8 million violations on a
-# first pass when only the touched nets lost their wires. So every signal
-# wire goes, the touched nets get new guides, and the rest keep theirs.
-set rewired 0
+
+# Collect nets whose pins changed
 foreach net [$block getNets] {
-    if {[$net isSpecial]} {
-        continue
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $nets_before $name] || [dict get $nets_before $name] ne [pfe_net_pins $net])} {
+        dict set touched $name $net
     }
+}
+
+# Remove the touched nets' wires and route them globally
+dict for {name net} $touched {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
-        incr rewired
     }
 }
-puts "eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets touched, $rewired wires removed"
 global_route -end_incremental
 
-# Route again from the guides
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+# Keep guides only on the nets to be routed
+# The routed database still holds the first global route's guides on every
+# net (1,175,365 on the route_r3 layout), and the detailed router routes
+# every net that has a guide. So every net that keeps its wires loses its
+# guides. The router can still move such a net's wires to clear a new one.
+proc pfe_keep_unrouted_guides {} {
+    set unrouted 0
+    set unguided 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
+            $net clearGuides
+        } elseif {[llength [$net getGuides]] > 0} {
+            incr unrouted
+        } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            incr unguided
+        }
+    }
+    puts "eco: $unrouted nets to route, $unguided without wires or guides"
+    return $unrouted
+}
+set rerouted [pfe_keep_unrouted_guides]
+puts "eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets touched"
+
+# Route the touched nets in detail
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+lappend route_args -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 detailed_route {*}$route_args
-if {[repair_antennas]} {
+
+# Repair antennas as the route stage does
+set antenna_rounds 0
+while {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+    repair_antennas
+    incr rerouted [pfe_keep_unrouted_guides]
     detailed_route {*}$route_args
+    incr antenna_rounds
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+if {![design_is_routed -verbose]} {
+    error "eco: the design has unrouted nets"
+}
+set drc_file [open $drc_report]
+set violations [regexp -all -line {^violation type} [read $drc_file]]
+close $drc_file
+puts "eco: $rerouted nets routed, $violations routing violations, $antenna_rounds antenna rounds"
 
 # Fill again and join the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-# Judge the result on its own extraction
-pfe_extract after
-pfe_report after
-
 orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+
+# Judge the result on its own extraction
+pfe_extract $::env(RESULTS_DIR)/5_4_eco.odb after
+pfe_report after

@@ -124,18 +124,11 @@ flow-route: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) route
 
 # Routed-database ECO
-# A stage of its own, outside the chain that make signoff runs. It starts
-# from the filled, routed database and stands in for it as 5_route.odb.
-# In run eco_r3 it repaired setup, hold and slew on the routed parasitics,
-# but it routes every net again, which undid part of the setup repair, and
-# the GDS of its result lost 13 wires (runs/route_r3.rst).
-PFE_ECO_ODB = $(PFE_RESULTS)/5_4_eco.odb
-
+# It runs by hand after flow-route and ahead of flow-finish, and make
+# signoff leaves it out until its route ends clean (runs/eco.rst). It
+# starts from the filled, routed database, and its result stands in for it
+# as 5_route.odb.
 flow-eco: $(PFE_BUILD)/floorplan.mk
-	$(PFE_ORFS) $(PFE_RESULTS)/5_3_fillcell.odb
-	$(MAKE) --no-print-directory -f $(PFE_FLOW_MK) $(PFE_ECO_ODB)
-
-$(PFE_ECO_ODB): $(PFE_RESULTS)/5_3_fillcell.odb $(PFE_ROOT)/flow/eco.tcl
 	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(PFE_RESULTS)/5_4_eco.odb $(PFE_RESULTS)/5_route.odb
 	cp $(PFE_RESULTS)/5_4_eco.sdc $(PFE_RESULTS)/5_route.sdc
