@@ -136,6 +136,27 @@ foreach net [$block getNets] {
     }
 }
 
+# Add the nets that the route stage left with violations
+# Its last markers name the nets beside them, and those nets are routed
+# again with the changed ones.
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $route_report]} {
+    error "eco: $route_report is missing"
+}
+set file [open $route_report]
+set marked 0
+foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $sources] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && ![$net isSpecial] && ![dict exists $touched $name]} {
+            dict set touched $name $net
+            incr marked
+        }
+    }
+}
+close $file
+puts "eco: $marked nets beside the route stage's markers"
+
 # Remove the touched nets' wires and route them globally
 dict for {name net} $touched {
     set wire [$net getWire]

@@ -1,0 +1,92 @@
+Routed-database ECO that routes only what it changes
+====================================================
+
+Run ``eco_r3`` showed that repair on the extracted wires of ``route_r3``
+reaches 0.0 ps of setup, 0 slew pins and hold at both corners, but its
+stage then routed every net again, setup came back at -84.3 ps, and the GDS
+of its result lost 13 M2 wires. ``flow/eco.tcl`` was reworked on a copy of
+the ``route_r3`` database (flow variant ``ecodev``) in three runs.
+
+Causes
+------
+
+The routed database keeps the first global route's guides on every net. A
+probe of ``5_3_fillcell.odb`` printed::
+
+   102044 signal nets, 102042 with wires, 102042 with guides (1175365 guides)
+
+and ``eco_r3``'s router logged ``DRT-0157 Number of guides: 1177615``. The
+detailed router routes every net that has a guide, and lays new wires over
+any that it keeps. The stage now clears the guides of every net that still
+has its wires before it routes, and the router of run ``ecodev`` 2 read
+15,870 guides.
+
+Extraction inside the ECO session damaged the database. With guides on
+1,046 nets only, the first run still ended its route ``with 4825743
+violations``, ``Error2: bp.y() >= ep.y()`` (239 lines) and a crash. A probe
+showed that ``extract_parasitics`` re-encodes the wires of 16,544 nets and
+drops all 210,826 patches of the router. The stage now extracts in an
+OpenROAD session of its own, from a database that has been written, before
+and after the route. In run ``ecodev`` 2 the GDS carried every wire
+(``lvs`` ``gds/wires`` passed).
+
+Nets that the repair splits or loads lose their extracted wires and were
+timed on wire-load models (``EST-0027``), so the repair read +10.2 ps where
+the routed result read -83.7 ps. They are now estimated from placement
+(``est::set_parasitics_src placement``), while every other net keeps its
+extraction. ``load_design`` does not apply the project's barred cells, so
+run 2 used 276 ``HB4xp67`` and 8 ``HB1xp67``, two of them on its worst
+path; the stage now calls ``set_dont_use``.
+
+Run ``ecodev`` 2 (``route_r3`` layout, 8 threads)
+-------------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``noeco`` sign-off
+     - ECO before
+     - ECO repaired
+     - ECO after
+     - sign-off of the ECO
+   * - setup at SS
+     - -56.5 ps (113 endpoints)
+     - -56.5
+     - +10.2
+     - -83.7
+     - -83.7 ps (11 endpoints)
+   * - hold
+     - -1.9 ps at FF
+     - -1.9 at FF
+     - +10.0 at FF
+     - +8.1 at FF
+     - met, +2.75 ps
+   * - slew pins at SS
+     - 66
+     - 66
+     - 0
+     - 9
+     - 9 (0 at TT and FF)
+
+It added 286 cells, resized or moved 67 and routed 790 nets in 22 minutes
+of detailed routing. Of the 102,044 nets, 100,280 kept their geometry. The
+router moved 1,279 untouched neighbours as well, and it ended with 329
+violations in one patch (x 116 to 146 um, y 55 to 70 um), after it had
+reached 4 by iteration 40. Sign-off failed ``routing`` (329 markers),
+``drc`` (27 markers of M4.S.1, M4.S.2, M5.S.2 and V4) and ``lvs`` (18
+shorts). The stage is therefore not part of ``make signoff``.
+
+Run ``ecodev`` 3, with placement estimates for the changed nets and the
+barred cells kept out, repaired to +10.2 ps and +10.0 ps of fast hold and
+routed its 963 nets down to 30 violations, and it ended before its route
+finished, so it has no after figures.
+
+What was not checked
+--------------------
+
+- The fast-corner hold before repair read -1.9 ps in run 2, as sign-off
+  does, and -17.4 ps in run 3 and ``eco_r3``, from the same SPEF. The cause
+  was not found.
+- Whether the 10 ps setup margin of the ECO repair covers the rerouted
+  wires was not shown.
