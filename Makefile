@@ -55,9 +55,15 @@ model:
 	$(MAKE) -f model/model.mk model
 
 # Continuous integration: bench, model, OCC and the flow through placement
-# The checks and the flow share the machine, 6 and 8 threads.
+# The checks and the flow share the machine, 6 and 8 threads. They run side
+# by side from the shell, because ORFS's own makefile must not see a job
+# server.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-tests ci-flow SIGNOFF_CORES=6
+	$(MAKE) --no-print-directory ci-tests SIGNOFF_CORES=6 & tests=$$!; \
+	$(MAKE) --no-print-directory ci-flow; flow=$$?; \
+	wait $$tests; tests=$$?; \
+	echo "ci: checks exit $$tests, flow exit $$flow"; \
+	test $$tests -eq 0 && test $$flow -eq 0
 
 ci-tests: test model-test checks
 

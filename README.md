@@ -82,7 +82,10 @@ about 25 minutes on 15 cores.
 | `make test` | the same with mutants and coverage |
 | `make model-test` | tests of the reference model |
 | `make occ` | two pulses per capture in each OCC |
+| `make occ-netlist` | the same two-pulse test on the OCC cells cut from the routed netlist |
 | `make latency` | latency from the FIFO read to the port, conflict-free |
+| `make depth` | the bench's workload at `REORDER_DEPTH` 2, 4 and 8, cycles per beat and beats lost |
+| `make reset-cases` | two reset cases of the bench that the frozen RTL fails (listed in `signoff/pending`) |
 | `make xcheck` | four-state check that no control output is unknown after the resets |
 | `make model` | the two Murphi models (outside CI) |
 | `make -f model/model.mk queueing` | the queueing study, one million beats per configuration |
@@ -106,9 +109,9 @@ about 25 minutes on 15 cores.
 | `constraints/` | SDC of the `func`, `shift` and `capture` modes, and the flow's |
 | `flow/` | ORFS configuration, hooks, floorplan generator, power grid and scan |
 | `signoff/` | sign-off configuration and the specification's limits |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, integration notes and design review |
 | `runs/` | table of runs and a record of each run that decided something |
-| `tests/` | reference model tests, OCC simulation, test inputs |
+| `tests/` | reference model tests, OCC simulation, depth and reset-case runs, test inputs |
 
 ## Sign-off and open items
 
