@@ -93,3 +93,82 @@ and SRAM clock pin.
 ``cts6`` read 7 ps earlier than ``cts7`` on these estimates. ``cts7`` went
 on, because a trunk of 90 um without a repeater depends on the routed
 layer, which the placement estimate does not know.
+
+Result on the routed layout
+---------------------------
+
+``cts7`` was routed (run ``route_r4``) and signed off. The project's clock
+check on the sign-off SPEF gives, in func and capture alike:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Earliest, ps
+     - Latest, ps
+     - Skew, ps
+     - ``route_r3`` latest and skew, ps
+   * - ``pclk``
+     - SS
+     - 302.5
+     - 372.3
+     - 69.8
+     - 420.4, 71.1
+   * - ``pclk``
+     - TT
+     - 228.1
+     - 294.9
+     - 66.8
+     - 334.3, 70.2
+   * - ``pclk``
+     - FF
+     - 188.3
+     - 255.1
+     - 66.7
+     - 290.9, 71.4
+   * - ``lclk``
+     - SS
+     - 242.1
+     - 278.0
+     - 35.9
+     - 343.3, 65.8
+
+The stages to the latest ``pclk`` sink at SS, the SRAM of bank 5, against
+the budget of the specification (Clock trees):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Segment
+     - Measured, ps
+     - Budget, ps
+   * - clock pin and its wire
+     - 28.4
+     - 30
+   * - OCC gate
+     - 21.7
+     - 15
+   * - OCC multiplexer
+     - 38.5
+     - 40
+   * - trunk repeater and root, with the trunk wire
+     - 72.1
+     - 90
+   * - four branch levels
+     - 121.1
+     - 120
+   * - SRAM buffer and its wire
+     - 90.5
+     - 55
+   * - total
+     - 372.3
+     - 350
+
+Every segment ahead of the leaves is within a few picoseconds of its
+budget. The SRAM buffer and its wire take 35 ps more than a leaf, so the
+SRAMs of the north and east legs are the latest sinks, and ``pclk``
+insertion still misses at SS by 22.3 ps. A remedy not yet tried is to feed each SRAM buffer from the level
+above its leaf but place it beside the SRAM pin, so that the long wire is
+driven by a tree buffer of the level above and the SRAM buffer drives only
+its pin.

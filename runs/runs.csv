@@ -21,3 +21,9 @@ cts_r3c,clock tree and repair,+0.8,0.0,9.4,,0,,"as cts_r3b with a BUFx16f beside
 grt_r3,global route and repair,+42.9,0.0,9.9,0,,,"17 scan ports buffered, no overflow, 1005 s"
 eco_r3,routed-database ECO,-84.3,,7.1,,0,,"repair reached 0.0 ps setup and 0 slew pins on the routed parasitics; the full reroute ended at -84.3 ps and 21 slew pins, and the GDS lost 13 M2 wires (lvs); left out of the chain"
 route_r3,detailed route and GDS,-56.5,-1127,-1.9,0,0,13979,"whole sign-off OPEN, 25 passed; open: slack, clocks (slew 122.5 ps at TT, 644 pins), electrical (66 slew pins); rtl, sdc, crossings, port buffers now pass; pclk insertion 420.4 ps at SS; detailed route 2747 s"
+cts4,clock tree and repair,,,,,,,"clusters of 30 within 45 um, raw buffers ahead of the OCC gates removed, trunk repeater beside the multiplexer: pclk mean 362.4 ps derated at SS on placement estimates; stopped during repair"
+cts5,clock tree and repair,+2.8,,9.5,,,,"as cts4 with the fanout-one root buffer bypassed and SRAM buffers one level up: pclk 294.5 to 419.5 ps derated, slot subtrees and SRAMs spread; 5128 hold buffers"
+cts6,clock tree and repair,,,,,,,"clusters of 40 within 70 um, 122 wide leaves split, SRAM buffers at the leaf level: pclk 327.3 to 408.0 ps derated; unbuffered 90 um trunk took 72 ps; 5068 hold buffers"
+cts7,clock tree and repair,+0.2,,-9.6,,,,"as cts6 with the trunk repeater kept in place: pclk 335.0 to 415.3 ps derated, lclk 271.9 to 299.6 ps; 4863 hold buffers, fast hold left at -9.6 ps for global route"
+grt7,global route and repair,+65.0,0.0,9.6,0,,26902,"repair margins 65 ps setup, 25% slew, 20% capacitance: 144 slew buffers, 1252 hold buffers, 1134 s of repair; no overflow"
+route_r4,detailed route and GDS,+0.2,0.0,-3.4,0,1,14058,"cts7 and grt7 routed in 2979 s with one M6 marker at the notch edge; whole sign-off 24 passed, open: slack (hold), clocks (60.017 ps on 1 pin), electrical (9 slew pins), routing (1 marker); pclk insertion 372.3 ps at SS"

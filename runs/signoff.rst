@@ -1,19 +1,18 @@
 Whole sign-off of the frozen RTL
 ================================
 
-The RTL of commit ``bb541be`` (RTL freeze) was taken from synthesis to GDS
-with the flow files of commit ``c2d533f`` (run ``route_r3``, described in
-``runs/route_r3.rst``: clock-tree variant ``cts_r3c``, global route
-``grt_r3``, detailed route with 0 violations, fill and GDS, no ECO). It was
-signed off whole with ``signoff run signoff/pollock_pfe.toml -j 8 --record``
-(about 35 minutes). The verdict is **SIGNOFF OPEN**: 25 checks passed, and
-``slack``, ``clocks`` and ``electrical`` failed only on items that
-``signoff/pending`` lists. Frozen views, antennas, rebuilt views, levels and
-faults were not applicable (none are listed, and the kit has no antenna
-rules).
-
-The first whole sign-off (run ``route_r1``, RTL ``2489572``) had failed
-``rtl``, ``slack``, ``clocks``, ``electrical`` and ``sdc``.
+Run ``route_r4`` took the placed database of ``route_r3`` (RTL ``bb541be``,
+RTL freeze) through the clock trees of ``cts7`` (``runs/clock_trees.rst``),
+global routing with the repair margins of ``runs/estimate_error.rst``
+(``grt7``), detailed routing (49 min 39 s on 8 threads, one marker left),
+fill and GDS, without the ECO stage (``runs/eco.rst``). It was signed off
+whole with ``signoff run signoff/pollock_pfe.toml -j 8 --record`` (about 37
+minutes, beside the hand-off views and the project's own checks). The
+command read ``SIGNOFF FAIL`` with 24 checks passed, because
+``signoff/pending`` still held the setup rows of ``route_r3``, which no
+longer fail, and had no row for the routing marker. Both were corrected
+after the run, so every item that fails now stands in ``signoff/pending``.
+The command was not run again on the corrected list.
 
 Sign-off results
 ----------------
@@ -24,51 +23,67 @@ Sign-off results
    * - Check
      - Verdict
      - Figure
-   * - drc, lvs, routing, placement, grid, macros
+   * - drc, lvs, placement, grid, macros
      - pass
-     - 0 wires missing from the GDS; the deck ran 258 rules on 137 of the die's 682 windows (the command's own sample), and 78,807 markers lie in 17 rules that stock blocks break too
+     - every wire of the database in the GDS
+   * - routing
+     - open
+     - 1 marker: net ``_013018_`` on M6 within spacing of the notch
+       obstruction at 182.478, 141.136 um
    * - rtl, equiv, structure, crossings, size
      - pass
-     - every register paired with the RTL; 84,515 cells with buffers and ties aside
+     - every register paired with the RTL; 84,515 cells with buffers and ties
+       aside
    * - bench, gatesim, coverage, mutants
      - pass
-     - 100% of 533 lines and 215 branches; 28 of 30 and 19 of 20 mutants caught
+     - 9 bench runs, 18 gate-level items; mutants as before (three survivors)
    * - power, ir
      - pass
-     - 111.7 mW at TT on the workload run; drop 1.51% on VDD and 1.71% on VSS
+     - 112.3 mW at TT on the workload run; drop 1.51% on VDD and 1.71% on VSS
    * - corners, parasitics, constrained, exceptions, sdc, goals
      - pass
-     - every port budget holds at every corner, including ``scan_in`` in func and the register port in capture
+     - every port budget holds at every corner; die area 63,931 um2
    * - slack
      - open
-     - setup -56.5 ps at SS in func and capture (113 endpoints, bank 15 grant lane to read bit); hold -1.9 ps at FF on 3 shift paths; shift setup and every output hold meet
+     - setup met in every mode and corner (+0.2 ps at SS in func and
+       capture, +220.8 ps in shift); hold -3.4 ps at FF on 3 endpoints in
+       func and capture and 4 in shift (bank 7 read_table to bank 4
+       hit_value ``SI``)
    * - clocks
      - open
-     - clock-pin slew 122.5 ps at TT on 644 of 10,844 pins, against 60 ps; port skew passes
+     - clock-pin slew 60.017 ps at TT on 1 of 10,844 pins, against 60 ps;
+       port skew passes
    * - electrical
      - open
-     - 66 data pins over 0.32 ns at SS (worst 0.392 ns), 31 at TT and FF; every switching port has its buffer
+     - 9 data pins over 0.32 ns at SS (worst 0.3308 ns), 2 at FF, none at TT
 
-The setup misses are the table banks' grant lane to read bit paths, whose
-grant nets fan out to 40 loads: the global-route repair saw them with
-+117 ps of slack at SS, and the routed wires took that and more. The ECO
-stage (run ``eco_r3``) repaired them on the routed parasitics but lost the
-repair in its full reroute (``runs/route_r3.rst``).
-
-The figures of the run are in ``runs/signoff.csv``.
+Against ``route_r3``, setup went from -56.5 ps on 113 endpoints to +0.2 ps,
+the clock-pin slew from 644 pins over (122.5 ps) to 1 pin over by 0.017 ps,
+and the data slew from 66 pins to 9. Hold got 1.5 ps worse.
 
 Project checks on the same layout
 ---------------------------------
 
-``make own-checks`` ran after the sign-off run, on its SPEF:
+``make own-checks`` ran on the sign-off SPEF:
 
-- Scan shift: all 8 chains shift their length (1,342 to 1,390 flops), no
-  mismatch.
-- Four-state reset check, OCC pulses and latency: pass (RTL simulations).
+- Scan shift: all 8 chains shift their length, no mismatch.
+- Four-state reset check, OCC pulses and latency (11 cycles): pass (RTL
+  simulations).
+- Reset cases: both fail, as listed in ``signoff/pending`` (RTL).
 - Clock tree (plain arrivals, func and capture alike): ``pclk`` insertion
-  420.4 ps at SS misses 350 ps; ``pclk`` skew 71.1 ps at SS, 70.2 at TT,
-  71.4 at FF; ``lclk`` insertion 343.3 ps and skew 65.8 ps at SS. Every
-  other figure meets. The latest ``pclk`` sinks are the SRAMs of bank 8 and
-  its neighbours on the east side; the OCC's own flops arrive at 390 ps.
-- SLVT share: 12.5% of logic cells, 11.2% of all standard cells.
+  372.3 ps at SS misses 350 ps, skew 69.8 ps; ``lclk`` insertion 278.0 ps,
+  skew 35.9 ps. Every figure at TT and FF meets.
+- SLVT share: 13.1% of logic cells, 12.1% of all standard cells.
 - Utilization: 48.1% over the L-shaped core at the floorplan.
+
+The figures of the run are in ``runs/signoff.csv``.
+
+Run ``route_r3``
+----------------
+
+The first layout of the frozen RTL, with the clock trees of ``cts_r3c`` and
+no repair margins at global route, read SIGNOFF OPEN with 25 checks passed:
+setup -56.5 ps at SS in func and capture (113 endpoints on the table banks'
+grant lane to read bit paths), hold -1.9 ps at FF, clock-pin slew 122.5 ps
+at TT on 644 pins, 66 data pins over the slew limit, and ``pclk`` insertion
+420.4 ps at SS.

@@ -1,21 +1,23 @@
 Hand-off views
 ==============
 
-The hand-off views were written from the routed database
-``build/flow/results/asap7/pollock_pfe/base/6_final.odb`` and its
-``6_final.gds`` with ``make -f flow/views.mk views`` on 2 threads. The run
-took 13 min 9 s from an empty ``build/views/`` (extraction about 4 min, each
-SDC and timing model session 1.5 to 2.5 min, most of it reading the SPEF).
-Every session ran alone, and the checks at the end passed::
+The hand-off views of run ``route_r4`` were written from its routed
+database ``build/flow/results/asap7/pollock_pfe/base/6_final.odb`` and its
+``6_final.gds`` with ``make views`` on 2 threads, beside that run's sign-off.
+The build took about 12 minutes from 00:35 to 00:47, each session alone, and
+the read-back checks at its end passed::
 
-   check_views: abstract 304344 x 210060 dbu, 334 pins, 32 obstructions
+   check_views: netlist has 334 ports
+   check_views: abstract 304344 x 210060 dbu, 334 pins, 30 obstructions
    check_views: lef views pass
    check_views: liberty views pass
 
-The views were written again from the layout of run ``route_r3`` with
-``make views`` (about 8 minutes beside the sign-off run), and its checks
-passed in the same way. The figures below are those of the first writing,
-from the layout of run ``route_r1``, and were not measured again.
+The abstract now has 30 obstructions, two on each of 15 layers, because Pad
+is left free for the chip's grid to reach the M9 supply pins, and the check
+fails when Pad is blocked (it failed on the abstract of ``route_r3``). The
+arc counts, the ``ho_valid`` delays and the times of the sessions further
+down are those of the first writing, from the layout of run ``route_r1``, and
+were not measured again.
 
 Earlier trials ran on the global-routed database
 ``build/cts/results/asap7/pollock_pfe/base/5_1_grt.odb`` with
@@ -31,26 +33,29 @@ Files
      - Size
      - Content
    * - ``pollock_pfe.gds``
-     - 169.7 MB
+     - 169.8 MB
      - copy of ``6_final.gds``
    * - ``pollock_pfe.lef``
      - 53 kB
      - abstract, 334 signal pins, VDD and VSS on M9
    * - ``pollock_pfe.v``
-     - 13.1 MB
+     - 12.9 MB
      - logical netlist without taps, fillers and decaps
    * - ``pollock_pfe_pg.v``
-     - 27.3 MB
+     - 27.1 MB
      - netlist with every cell and the supply connections, for LVS
    * - ``pollock_pfe_{SS,TT,FF}.lib``
      - 236 kB each
      - timing model of one corner each
    * - ``pollock_pfe_{SS,TT,FF}.spef``
-     - 217.7 MB each
+     - 218.8 MB each
      - one OpenRCX extraction, copied for each corner
    * - ``pollock_pfe_{func,shift,capture}.sdc``
-     - 149, 140 and 155 kB
+     - 152, 125 and 163 kB
      - the mode constraints as written by OpenSTA
+   * - ``pollock_pfe_scan_chains.txt``
+     - 962 kB
+     - the order of the eight scan chains, one flop a line
 
 Abstract and notch
 ------------------
@@ -61,10 +66,11 @@ whole die on every layer, which covers the notch. The plain
 keep-outs of the floorplan, so it covers the notch as well. The ASAP7
 technology LEF has its OVERLAP layer commented out, and a LEF 5.8 OVERLAP
 obstruction would not read against it. The notch is therefore given by the
-obstructions. The script replaces the full-die rectangle on each of the 16
-layers by two rectangles, ``0 0 304.344 136.080`` and
+obstructions. The script replaces the full-die rectangle on each layer by
+two rectangles, ``0 0 304.344 136.080`` and
 ``0 136.080 182.412 210.060``, so that nothing of the abstract lies in the
-notch (182.412 to 304.344 um by 136.08 to 210.06 um). The macro SIZE stays
+notch (182.412 to 304.344 um by 136.08 to 210.06 um), and drops Pad. The
+macro SIZE stays
 the bounding rectangle, 304.344 by 210.06 um, because LEF has no other
 outline. You must allow the neighbour's macros to overlap that rectangle in
 the notch when you place the block.

@@ -10,49 +10,69 @@ is hardened flat in ASAP7 with OpenROAD-flow-scripts, on an L-shaped outline
 whose northeast notch holds the VM cluster's SRAMs, and is placed four times
 on the chip.
 
-![Routed pollock_pfe of run route_r3, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
+![Routed pollock_pfe of run route_r4, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
 
-The block is **not signed off**. The RTL is frozen (see below), and the
-whole chain ran again on it: synthesis, placement, clock trees, global and
-detailed routing, fill and GDS, then a whole `signoff` run
-(`runs/route_r3.rst`, `runs/signoff.rst`, run `route_r3`). The verdict was
-SIGNOFF OPEN: 25 checks pass, and every miss (setup, hold, clock slew and
-data slew) stands in `signoff/pending` with its figure, beside the `pclk`
-insertion delay that the project's own clock check finds. The
-hand-off views (GDS, LEF with the notch left free, netlists, Liberty and
-SPEF for SS, TT and FF, and the SDC of each mode) are built by `make views`
-and described in `runs/views.rst`.
+The block is **not signed off**. The RTL is frozen at commit `bb541be`, and
+the final layout is run `route_r4` (flow files of commit `19853b3`, whose
+clock-tree repair still ran with the hold exception that this commit
+removed, `runs/hold_buffers.rst`; results in `runs/signoff.rst`). Its whole `signoff` run passed 24
+checks. Setup now meets in every mode and corner. Still open, each with its
+figure in `signoff/pending`: hold by 3.4 ps at FF on 3 to 4 endpoints, one
+clock pin 0.017 ps over the 60 ps slew limit at TT, 9 data pins over the
+slew limit at SS, one routing marker at the notch edge, the `pclk`
+insertion delay at SS (372.3 ps against 350 ps), and two reset cases that
+the frozen RTL fails. Release 1.0 has not been marked (see below).
 
-RTL freeze is declared at commit `bb541be`, which gave each event counter of
-the register file a register of its own name so that the RTL comparison
-pairs every register. The RTL has not changed since. Coverage (100% of lines
-and branches) runs in CI with `make ci`.
+The hand-off views (GDS, LEF with the notch and Pad left free, netlists,
+Liberty and SPEF for SS, TT and FF, the SDC of each mode and the scan chain
+order) are built by `make views` and described in `runs/views.rst`. The
+integration notes for the chip team are in `doc/integration.rst`.
 
 ## Targets and results
 
+Figures are those of run `route_r4` unless the row says otherwise.
+
 | Target | Specification | Result | Run |
 |---|---|---|---|
-| Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | `signoff` bench, run `route_r3` |
-| Beats lost on random payload | 0 | 0 | `signoff` bench, run `route_r3` |
-| Setup at SS, every mode | slack of 0 or more | missed: -56.5 ps in func and capture on the table banks' grant lane to read bit (113 endpoints); shift meets | `runs/signoff.rst`, run `route_r3` |
-| Hold at SS and FF, every mode | slack of 0 or more | missed: -1.9 ps at FF on 3 shift paths; met at SS and TT, and output hold met in every mode | `runs/signoff.rst`, run `route_r3` |
-| Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles, worst and best, isolated and at line rate | `make latency` (RTL) |
-| Skew within `lclk` and `pclk` | 80 ps | `pclk` 71.1 ps and `lclk` 65.8 ps at SS, at most 71.4 ps at any corner (sign-off SPEF, plain arrivals, func and capture alike) | `make own-checks`, run `route_r3` |
-| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 420.4 ps at SS; met at TT (334.3 ps) and FF; `lclk` 343.3 ps at SS | `make own-checks`, run `route_r3` |
-| Clock-pin slew at TT | 60 ps | missed: 122.5 ps, 644 of 10,844 pins over | `signoff` clocks, run `route_r3` |
-| Data slew | 0.32 ns | missed: 66 pins over at SS (worst 0.392 ns), 31 at TT and FF | `signoff` electrical, run `route_r3` |
-| Routing | no overflow, no violation | 0 overflow, 0 violations after detailed routing | run `route_r3` |
-| Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir, run `route_r3` |
-| Starting utilization over the L | 48% | 48.1% | `scripts/check_floorplan.py`, run `route_r3` |
-| SLVT share of cells | at most 32% | 12.5% of logic cells (11.2% of all standard cells) | `scripts/check_cells.py`, run `route_r3` |
-| Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass (1,342 to 1,390 flops) | `make own-checks`, run `route_r3` |
-| OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs (RTL) | `make occ` |
-| Size | 100,000 cells planned by the limits | 84,515 cells in the final netlist, buffers and ties aside | `signoff` size, run `route_r3` |
-| Mutants | 85% of 30, 70% of 20 in control | 28 of 30 (93%) and 19 of 20 (95%) | `signoff` mutants, run `route_r3` |
-| Coverage | 90% of lines and branches | 100% and 100% (533 lines, 215 branches) | `signoff` coverage, run `route_r3` |
+| Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | `signoff` bench |
+| Beats lost on random payload | 0 | 0 | `signoff` bench |
+| Line rate at every reorder depth | 1.5 cycles per beat, no loss, depths 2 to 8 | 1.500 and 0 lost at depths 2, 4 and 8 (6,583 beats each) | `make depth` (RTL) |
+| Setup at SS, every mode | slack of 0 or more | met: +0.2 ps in func and capture, +220.8 ps in shift | `signoff` slack |
+| Hold at SS and FF, every mode | slack of 0 or more | missed: -3.4 ps at FF on 3 endpoints (4 in shift); met at SS and TT | `signoff` slack |
+| Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles | `make latency` (RTL) |
+| Skew within `lclk` and `pclk` | 80 ps | `pclk` 69.8 ps and `lclk` 35.9 ps at SS, at most 69.8 ps at any corner | `make own-checks` |
+| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 372.3 ps at SS; met at TT (294.9 ps) and FF; `lclk` 278.0 ps at SS | `make own-checks` |
+| Clock-pin slew at TT | 60 ps | missed: 60.017 ps on 1 of 10,844 pins | `signoff` clocks |
+| Data slew | 0.32 ns | missed: 9 pins over at SS (worst 0.3308 ns), 2 at FF | `signoff` electrical |
+| Routing | no overflow, no violation | 0 overflow; 1 marker after detailed routing (M6 spacing to the notch obstruction) | `signoff` routing |
+| DRC and LVS | clean | pass | `signoff` drc, lvs |
+| Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir |
+| Starting utilization over the L | 48% | 48.1% | `scripts/check_floorplan.py` |
+| SLVT share of cells | at most 32% | 13.1% of logic cells (12.1% of all standard cells) | `scripts/check_cells.py` |
+| Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass | `make own-checks` |
+| OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL and on the OCC cells of the routed netlist of `route_r3` | `make occ`, `make occ-netlist` |
+| Resets | as `doc/interface.rst` states | missed in 2 cases (a table write met by `prst_n`, a start after overlapping resets) | `make reset-cases` (RTL) |
+| Size | 100,000 cells planned by the limits | 84,515 cells, buffers and ties aside | `signoff` size |
+| Mutants | 85% of 30, 70% of 20 in control | pass, three survivors | `signoff` mutants |
+| Coverage | 90% of lines and branches | pass | `signoff` coverage |
 
 The block is one flat level, so its timing in `signoff` is already flat
-timing. `signoff` times the SRAM paths on the macro's typical view only.
+timing. `signoff` times the SRAM paths on the macro's typical view only, so
+those figures are estimates.
+
+### Line rate at each reorder depth
+
+`make depth` runs the bench's workload (seed 1) on the RTL at each depth,
+built as sign-off builds the bench (`runs/line_rate_depth.rst`).
+
+| `REORDER_DEPTH` | `pclk` cycles per beat | Beats lost | Beats |
+|---|---|---|---|
+| 2 (the layout's) | 1.500 | 0 | 6,583 |
+| 4 | 1.500 | 0 | 6,583 |
+| 8 | 1.500 | 0 | 6,583 |
+
+The figure cannot go below 1.5, since beats arrive one per `lclk` cycle, so
+it shows that each depth keeps up with line rate, not its headroom.
 
 ## Using it
 
@@ -73,8 +93,10 @@ the reference model tests, the OCC simulation and the flow through global and
 detailed placement. That last step fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply,
 runs `signoff run --early` on the placed database, and holds the placement
-to the floorplan and scan targets with `scripts/check_floorplan.py`. It takes
-about 25 minutes on 15 cores.
+to the floorplan and scan targets with `scripts/check_floorplan.py`. The
+checks and the flow run side by side. A clean clone took 24 minutes 15 s
+with an empty `HOME` on 15 cores, while a sign-off and an ECO run shared the
+machine, so the time on an idle machine was not measured.
 
 | Command | What it does |
 |---|---|
@@ -115,58 +137,64 @@ about 25 minutes on 15 cores.
 
 ## Sign-off and open items
 
-`make signoff` runs the whole chain: about 35 minutes to placement, 8 for
-the clock trees, 17 for global routing, 46 for detailed routing and 8 for
-fill and GDS on 8 threads, then the hand-off views, the project's own
-checks and about 40 minutes of `signoff run`. The project's own checks
-(`make own-checks`) cover the targets that `signoff` does not measure. Each
-exits 1 on a missed target, and a miss passes only while `signoff/pending`
-lists its key (`scan_shift`, `reset_xcheck`, `occ_pulses`, `latency`,
-`clock_tree`, `slvt_share`, `utilization`). Any other failure fails the
-target.
+`make signoff` runs the whole chain on 8 threads: about 35 minutes to
+placement, 12 for the clock trees, 30 for global routing with its repair
+margins, 50 for detailed routing and 8 for fill and GDS, then the hand-off
+views, the project's own checks and about 37 minutes of `signoff run`. It
+has not been run as one command from a clean checkout: run `route_r4` ran
+stage by stage from the placed database of `route_r3`. The project's own
+checks (`make own-checks`) cover the targets that `signoff` does not
+measure. Each exits 1 on a missed target, and a miss passes only while
+`signoff/pending` lists its key (`scan_shift`, `reset_xcheck`,
+`occ_pulses`, `latency`, `reset_cases`, `clock_tree`, `slvt_share`,
+`utilization`). Any other failure fails the target.
 
-The flow's stages after placement are these (`runs/route_r3.rst`):
+The flow's stages after placement are these:
 
-- Clock trees: the OCC cells are placed beside their clock pins, every
-  clock gate is swapped to ICGx4 SLVT, the SRAM clock pins are taken off the
-  tree, the tree is built with sink clusters of up to 40 flops within 70 um,
-  each SRAM clock pin gets a BUFx16f beside its nearest leaf buffer, the
+- Clock trees (`runs/clock_trees.rst`, design in the specification's Clock
+  trees section): the OCC cells stand beside their clock pins and each OCC
+  gate takes its pin's net directly, every clock gate is ICGx4 SLVT, the
+  tree is built with sink clusters of up to 40 flops within 70 um, the
+  register tree's fanout-one root buffer is bypassed, leaves wider than
+  24 um are split, each SRAM clock pin gets a BUFx16f beside its nearest
+  leaf buffer, the OCC's own flops are brought to the tree's mean, the
   constraints are read again so that the port budgets follow the tree, and
   setup and hold are repaired at the slow and fast corners.
 - Global route: the scan ports get their port buffers, then routing and
-  repair on the global-route parasitics.
+  repair on the global-route parasitics with margins of 65 ps of setup, 25%
+  of slew and 20% of capacitance, derived from the estimate's error on
+  `route_r3` (`runs/estimate_error.rst`).
 - Detailed route, fill and GDS.
 
-A routed-database ECO (`make -f flow/flow.mk flow-eco`, `flow/eco.tcl`)
-extracts the routed wires and repairs slew, setup and hold at both corners,
-legalizes the changed cells with the rest locked, and routes again from the
-guides. It is not part of the signed-off chain: in run `eco_r3` its repair
-reached 0.0 ps of setup on the routed parasitics, but routing every net
-again undid part of it (-84.3 ps at SS), and the GDS of its result lost 13
-wires, so `lvs` failed on it. The router took every net that kept a guide
-as unrouted, so removing only the touched nets' wires laid new wires over
-the old ones (4.8 million violations after one pass).
+The routed-database ECO (`make -f flow/flow.mk flow-eco`, `flow/eco.tcl`,
+`runs/eco.rst`) extracts the routed wires in a session of its own, repairs
+slew, setup and hold at both corners, legalizes the changed cells with the
+rest locked, and routes only the changed nets and those beside the route
+stage's markers, after clearing the guides of every other net. On
+`route_r3` it kept every GDS wire but lost setup and left 329 router
+markers; on `route_r4` (run `eco_r4`) its route did not end clean either.
+It is therefore not part of `make signoff`.
 
 Open items, each with its figure in `signoff/pending`:
 
-- Setup misses at SS in func and capture by 56.5 ps on the table banks'
-  grant lane to read bit paths, which the global-route estimates saw with
-  margin and the routed wires do not meet. The ECO stage repairs them on the
-  routed parasitics but loses the repair in its new route (see above).
-- Hold misses by 1.9 ps at FF on 3 shift paths.
-- Data slew: 66 pins over 0.32 ns at SS, because no repair runs on the
-  routed parasitics in the signed-off chain.
-- Clock slew at TT: up to 122.5 ps on 644 clock pins against 60 ps. The
-  sink clusters of up to 40 flops within 70 um took a level off the tree and
-  cut `lclk` skew, but their routed leaf wires break the slew limit; the
-  first layout, with the builder's own clusters, had 15 pins over.
-- The `pclk` tree misses the insertion target at SS (420.4 ps against
-  350 ps, key `clock_tree`); skew and every `lclk` figure meet, as does
-  every figure at TT and FF. The `pclk` path spends about 160 ps before its
-  register tree: two buffers ahead of the OCC gate, the gate, the OCC
-  multiplexer and a repair buffer on its long wire to the tree's root. The
-  six SRAMs of the east side hang beside a leaf whose input net runs 90 um
-  from its driver, and arrive last.
+- Hold misses by 3.4 ps at FF on 3 endpoints in func and capture and 4 in
+  shift, scan links of the table banks. Global route repaired hold to
+  +9.6 ps at FF on its estimates.
+- Data slew: 9 pins over 0.32 ns at SS (worst 0.3308 ns) and 2 at FF.
+- Clock slew at TT: one pin at 60.017 ps against 60 ps. The split leaves
+  took the other 643 pins of `route_r3` under the limit.
+- Routing: one M6 marker where a net passes within spacing of the notch
+  obstruction.
+- The `pclk` tree misses the insertion target at SS (372.3 ps against
+  350 ps, key `clock_tree`). Every segment ahead of the leaves is within a
+  few picoseconds of its budget, and the SRAM buffers and their wires take
+  90.5 ps against 55 ps, so the SRAMs arrive last.
+- Two reset cases fail on the frozen RTL (`make reset-cases`, key
+  `reset_cases`): a `TABLE_DATA_HI` write met by `prst_n` alone can land in
+  row 0 of its bank, because the table bank's pending write and grant
+  registers are not reset, and after overlapping resets with `lrst_n`
+  released last a start on the fifth `lclk` edge is lost. Both need an RTL
+  change, which after RTL freeze is an ECO.
 - Three mutants survive the bench, each because the specification leaves
   its effect invisible at the ports: a bank's service order between slots
   (stated as free), a FIFO clock gate's test enable (flip-flop contents
@@ -175,3 +203,9 @@ Open items, each with its figure in `signoff/pending`:
   cycles).
 - The cell count is almost twice the architecture's estimate of 50,000.
   The grant multiplexers of the crossbar are most of the difference.
+
+## Release 1.0
+
+Release 1.0 is not marked. Its condition is a `make signoff` run from a
+clean checkout, which has not been made, and the block is not signed off:
+the open items above stand, with the best routed database, run `route_r4`.
