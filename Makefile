@@ -77,8 +77,12 @@ place: flow-place
 -include tests/scan/scan.mk
 -include scripts/signoff_checks.mk
 
-# Whole chain: layout to GDS, hand-off views, own checks and sign-off
-signoff: flow-finish
+# Whole chain: layout to GDS with the threshold-voltage swaps on the routed
+# database, hand-off views, own checks and sign-off
+signoff:
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-route
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-eco-swap
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-finish
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory own-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)

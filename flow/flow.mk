@@ -28,7 +28,7 @@ PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)') $(PFE_ORFS_ARGS)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image flow-final-image ci-place ci-global-checks ci-legal-checks ci-early \
-	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-eco flow-finish
+	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-eco flow-eco-swap flow-finish
 
 $(PFE_BUILD)/floorplan.mk: $(PFE_ROOT)/flow/floorplan.py
 	@mkdir -p $(PFE_BUILD)
@@ -132,6 +132,13 @@ flow-eco: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	cp $(PFE_RESULTS)/5_4_eco.odb $(PFE_RESULTS)/5_route.odb
 	cp $(PFE_RESULTS)/5_4_eco.sdc $(PFE_RESULTS)/5_route.sdc
+
+# Threshold-voltage swaps on the routed database
+# They change no wire, so the swapped database stands in for the routed one.
+flow-eco-swap: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
+	cp $(PFE_RESULTS)/5_4_swap.odb $(PFE_RESULTS)/5_route.odb
+	cp $(PFE_RESULTS)/5_4_swap.sdc $(PFE_RESULTS)/5_route.sdc
 
 # Fill, final report and GDS
 flow-finish: $(PFE_BUILD)/floorplan.mk

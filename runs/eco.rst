@@ -82,6 +82,38 @@ barred cells kept out, repaired to +10.2 ps and +10.0 ps of fast hold and
 routed its 963 nets down to 30 violations, and it ended before its route
 finished, so it has no after figures.
 
+Run ``eco_r4`` (``route_r4`` layout, 6 threads)
+-----------------------------------------------
+
+The stage, now also routing the nets beside the route stage's last marker,
+ran on a copy of ``route_r4``. Its lines::
+
+   eco: before, slow setup 0.2 ps, hold 18.1 ps
+   eco: before, fast setup 304.6 ps, hold -3.4 ps
+   eco: before, 9 slew and 0 capacitance violations
+   eco: repaired, slow setup 10.6 ps, hold 25.0 ps
+   eco: repaired, fast setup 304.6 ps, hold 10.0 ps
+   eco: repaired, 0 slew and 0 capacitance violations
+   eco: 1 nets beside the route stage's markers
+   eco: 249 cells added, 1 resized or moved, 0 removed, 497 nets touched
+
+The detailed route of its 499 nets went from 803 violations to 13 in six
+iterations and then rose to 30, where it stayed for the stubborn-tile
+iterations, so the run was stopped. The figures before repair equal
+sign-off's (+0.2 ps, -3.4 ps, 9 slew pins).
+
+Threshold-voltage swaps
+-----------------------
+
+The last misses of ``route_r4`` are a few picoseconds of hold and a slew a
+few percent over the limit, which a cell of another threshold flavour can
+cover without a new wire, because LVT, RVT and SLVT cells of one function
+share their footprint and pins. ``flow/eco_swap.tcl`` (``make -f
+flow/flow.mk flow-eco-swap``) extracts the routed database as the ECO does,
+slows the cells behind each hold miss one flavour at a time and keeps a
+swap only while setup holds, speeds up the drivers of slew misses while
+setup and hold hold, and writes the database with its wires unchanged.
+
 What was not checked
 --------------------
 

@@ -1,0 +1,164 @@
+# Threshold-voltage swaps on the routed database
+
+# The LVT, RVT and SLVT cells of a function share one footprint and pin
+# layout, so a swap changes no placement and no wire. The stage fixes the
+# last hold misses by slower cells and the last slew misses by faster
+# drivers, and keeps every swap that leaves setup and hold met.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_1_grt.sdc
+source $::env(PFE_ROOT)/flow/eco_extract.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+pfe_extract $::env(RESULTS_DIR)/5_3_fillcell.odb swap_before
+set ::clock_tree_built 1
+read_sdc $::env(PFE_SDC_FILE)
+pfe_report before
+
+# Step a master to the next threshold flavour
+# Flavours from slow to fast are RVT, LVT and SLVT. A step of -1 slows the
+# cell and +1 speeds it up.
+proc pfe_flavour {inst step} {
+    set name [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $name -> base flavour]} {
+        return ""
+    }
+    set index [expr {[lsearch {R L SL} $flavour] + $step}]
+    if {$index < 0 || $index > 2} {
+        return ""
+    }
+    set master [[ord::get_db] findMaster $base[lindex {R L SL} $index]]
+    if {$master eq "NULL"} {
+        return ""
+    }
+    # A barred family stays open to the cells already in it (the scan flops)
+    foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern [$master getName]] && ![string match $pattern $name]} {
+            return ""
+        }
+    }
+    return $master
+}
+
+proc pfe_setup_met {} {
+    return [expr {[worst_slack -max -corner slow] >= 0.0}]
+}
+
+proc pfe_hold_kept {} {
+    return [expr {[pfe_setup_met] && min([worst_slack -min -corner fast], [worst_slack -min -corner slow]) >= $::pfe_hold_floor}]
+}
+
+# Swap one cell and keep the swap only if the check still holds
+proc pfe_try_swap {inst step check} {
+    set master [pfe_flavour $inst $step]
+    if {$master eq ""} {
+        return 0
+    }
+    set old [$inst getMaster]
+    $inst swapMaster $master
+    if {[eval $check]} {
+        puts "eco: [$inst getName] [$old getName] to [$master getName]"
+        return 1
+    }
+    $inst swapMaster $old
+    return 0
+}
+
+proc pfe_driver_cell {pin} {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    if {[llength $driver] != 1} {
+        return ""
+    }
+    return [list [sta::sta_to_db_inst [$driver instance]] $driver]
+}
+
+# Slow the cells ahead of each hold miss
+# Each failing endpoint at either corner is followed back through its
+# drivers, and each cell on the way is tried one flavour slower, until the
+# endpoint meets hold with setup still met.
+set swapped 0
+for {set round 0} {$round < 10} {incr round} {
+    set ends {}
+    foreach corner {fast slow} {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+            lappend ends [get_property $path endpoint]
+        }
+    }
+    if {![llength $ends]} {
+        break
+    }
+    foreach endpoint [lsort -unique $ends] {
+        set pin $endpoint
+        for {set depth 0} {$depth < 12} {incr depth} {
+            set found [pfe_driver_cell $pin]
+            if {$found eq ""} {
+                break
+            }
+            lassign $found inst driver
+            incr swapped [pfe_try_swap $inst -1 pfe_setup_met]
+            if {[get_property $endpoint slack_min] >= 0.0} {
+                break
+            }
+            set inputs [get_pins -of_objects [$driver instance] -filter "direction == input"]
+            if {[llength $inputs] != 1} {
+                break
+            }
+            set pin $inputs
+        }
+
+        # Try the capturing cell in both directions
+        # Where the launching flop also starts setup-critical paths, the
+        # capturing flop's own hold time is what can still move.
+        set inst [sta::sta_to_db_inst [$endpoint instance]]
+        foreach step {1 -1} {
+            set before [get_property $endpoint slack_min]
+            if {$before >= 0.0} {
+                break
+            }
+            set master [pfe_flavour $inst $step]
+            if {$master eq ""} {
+                continue
+            }
+            set old [$inst getMaster]
+            $inst swapMaster $master
+            if {[pfe_setup_met] && [get_property $endpoint slack_min] > $before} {
+                puts "eco: [$inst getName] [$old getName] to [$master getName]"
+                incr swapped
+            } else {
+                $inst swapMaster $old
+            }
+        }
+    }
+}
+puts "eco: $swapped cells swapped for hold"
+
+# Speed up the drivers of slew misses
+# A faster driver may shorten a hold path, so hold may not fall below
+# where the swaps above left it.
+set ::pfe_hold_floor [expr {min(0.0, [worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set pins {}
+foreach {- name} [regexp -all -inline -line {^(\S+)\s+\d+\.\d+\s+\d+\.\d+\s+-\d+\.\d+\s+\(VIOLATED\)} $report] {
+    lappend pins $name
+}
+set swapped 0
+foreach name [lsort -unique $pins] {
+    set found [pfe_driver_cell [get_pins $name]]
+    if {$found eq ""} {
+        continue
+    }
+    set inst [lindex $found 0]
+    while {[pfe_try_swap $inst 1 pfe_hold_kept]} {
+        incr swapped
+    }
+}
+puts "eco: [llength [lsort -unique $pins]] slew pins, $swapped drivers swapped"
+pfe_report swapped
+
+orfs_write_db $::env(RESULTS_DIR)/5_4_swap.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_swap.sdc
+
+# Judge the result on its own extraction
+pfe_extract $::env(RESULTS_DIR)/5_4_swap.odb swap_after
+pfe_report after
