@@ -109,9 +109,10 @@ plan, and rows P1 onwards are faults found during the work.
      - Budget of 60, 180 and 110 ps for OCC, trunk and leaves, SLVT allowed
        in the OCCs and the tree, trunk on M5 and above with a non-default
        rule, ``pclk`` pin below the inner corner.
-     - Not met. The clock-tree check of run ``route_r3`` gives ``pclk``
-       insertion 420.4 ps at SS against 350 ps, and the miss stays open in
-       sign-off. ``lclk`` meets at 343.3 ps.
+     - Not met. The clock-tree check of run ``route_r4`` gives ``pclk``
+       insertion 372.3 ps at SS against 350 ps (420.4 ps in ``route_r3``),
+       and the miss stays listed (``clock_tree``). ``lclk`` meets at
+       278.0 ps.
    * - R10
      - The slot count W + 6 ignores transport registers in the
        issue-to-retire loop. At W = 2 one added stage drops beats.

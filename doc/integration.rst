@@ -11,13 +11,15 @@ ASAP7 and you place it four times on the capture-card ASIC, one instance per
 free for the VM cluster's SRAMs. :doc:`interface` defines what is seen at the
 ports and :doc:`plan` gives the implementation.
 
-Every layout figure below comes from run ``route_r4``, the final routed
-layout of the frozen RTL, unless it names ``route_r3``, whose pins, chains
-and placement ``route_r4`` shares. That layout is not signed off. Inside the
-block, hold misses by 3.4 ps at FF, nine data pins exceed the slew limit at
-SS, and the ``pclk`` insertion delay is 372.3 ps at SS against the
-specification's 350 ps. The run record Whole sign-off of the frozen RTL
-lists the open items.
+Every layout figure below comes from run ``route_r4s``, the final routed
+layout of the frozen RTL (run ``route_r4`` after its threshold-voltage
+swaps, which changed no wire), unless it names ``route_r3``, whose pins,
+chains and placement it shares. That layout is not signed off. Setup, hold
+and slew meet inside the block, but the ``pclk`` insertion delay is
+372.3 ps at SS against the specification's 350 ps, one clock pin is
+0.017 ps over the clock slew limit at TT, and one routing marker stands at
+the notch edge. The run record Whole sign-off of the frozen RTL lists the
+open items.
 
 Outline and abstract
 --------------------
@@ -348,7 +350,7 @@ Clocks
 Each OCC adds a clock gate and a multiplexer between the pin and the
 register tree, and the insertion delay is counted from the pin through them
 to every flip-flop and SRAM clock pin. The table gives the plain arrivals
-(no derate, no uncertainty) of run ``route_r4`` in the func mode. The capture
+(no derate, no uncertainty) of run ``route_r4s`` in the func mode. The capture
 mode gives the same figures. The mean arrival, from which the port budgets
 count, is measured by the sign-off timing midway between the early and late
 arrival under the 5% derates, over all registers except the SRAMs. The
@@ -421,7 +423,7 @@ for the MAC on the ingress, against the mean ``lclk`` arrival.
 
 The timing models show how much of the cycle the block itself uses at the
 pins. The figures below are relative to the ``pclk`` edge at the block's pin,
-with the outputs at a load of 5.76 fF, from the models of run ``route_r4``.
+with the outputs at a load of 5.76 fF, from the models of run ``route_r4s``.
 
 .. list-table::
    :header-rows: 1
@@ -609,7 +611,7 @@ The pins stop 1.071 um short of the die edges and M9 is the top metal of the
 block, so your grid reaches them from above, through V9 from straps on Pad.
 The abstract leaves Pad free over the whole block for that.
 
-The static IR drop of run ``route_r4`` is 1.51% on ``VDD`` and 1.71% on
+The static IR drop of run ``route_r4s`` is 1.51% on ``VDD`` and 1.71% on
 ``VSS``, against the specification's 3% per rail. It was solved with ideal
 supplies at the M9 pins, at 0.7 V, with the power of the workload run at TT
 (112.3 mW), and the worst point is at the SRAM of bank 11 in the southeast

@@ -97,7 +97,8 @@ layer, which the placement estimate does not know.
 Result on the routed layout
 ---------------------------
 
-``cts7`` was routed (run ``route_r4``) and signed off. The project's clock
+``cts7`` was routed (run ``route_r4``, and ``route_r4s`` after its
+threshold-voltage swaps) and signed off. The project's clock
 check on the sign-off SPEF gives, in func and capture alike:
 
 .. list-table::
@@ -133,6 +134,33 @@ check on the sign-off SPEF gives, in func and capture alike:
      - 278.0
      - 35.9
      - 343.3, 65.8
+
+The clock check lists the stages of the latest and earliest ``pclk`` sink
+at SS (run ``route_r4s``, whose trees equal ``route_r4``'s; arrival and step
+in ps)::
+
+   SS  pclk  latest   clock pin            28.4    28.4   pclk (port)
+   SS  pclk  latest   OCC gate             50.1    21.7   u_pclk_occ.u_gate/u_cell (ICGx4_ASAP7_75t_SL)
+   SS  pclk  latest   OCC multiplexer      88.6    38.5   u_pclk_occ.u_mux/_4_ (AO21x2_ASAP7_75t_SL)
+   SS  pclk  latest   trunk repeater      126.1    37.5   wire25660 (BUFx12f_ASAP7_75t_SL)
+   SS  pclk  latest   root                160.7    34.6   clkbuf_0_pclk_core_regs (BUFx16f_ASAP7_75t_SL)
+   SS  pclk  latest   branch              191.9    31.2   clkbuf_1_0_0_pclk_core_regs (BUFx12_ASAP7_75t_SL)
+   SS  pclk  latest   branch              223.5    31.6   clkbuf_2_1_0_pclk_core_regs (BUFx12_ASAP7_75t_SL)
+   SS  pclk  latest   branch              252.5    29.0   clkbuf_3_3_0_pclk_core_regs (BUFx12_ASAP7_75t_SL)
+   SS  pclk  latest   branch              281.8    29.3   clkbuf_4_7__f_pclk_core_regs (BUFx16f_ASAP7_75t_SL)
+   SS  pclk  latest   SRAM buffer         348.6    66.8   sram_clkbuf_13 (BUFx16f_ASAP7_75t_SL)
+   SS  pclk  latest   sink                372.3    23.7   u_conflict_window.g_bank[5].u_table_bank.u_sram.u_macro/clk (fakeram_256x64)
+   SS  pclk  earliest clock pin            28.4    28.4   pclk (port)
+   SS  pclk  earliest OCC gate             50.1    21.7   u_pclk_occ.u_gate/u_cell (ICGx4_ASAP7_75t_SL)
+   SS  pclk  earliest OCC multiplexer      88.6    38.5   u_pclk_occ.u_mux/_4_ (AO21x2_ASAP7_75t_SL)
+   SS  pclk  earliest trunk repeater      126.1    37.5   wire25660 (BUFx12f_ASAP7_75t_SL)
+   SS  pclk  earliest root                160.7    34.6   clkbuf_0_pclk_core_regs (BUFx16f_ASAP7_75t_SL)
+   SS  pclk  earliest branch              189.3    28.6   clkbuf_1_1_0_pclk_core_regs (BUFx12_ASAP7_75t_SL)
+   SS  pclk  earliest branch              218.9    29.6   clkbuf_2_3_0_pclk_core_regs (BUFx12_ASAP7_75t_SL)
+   SS  pclk  earliest branch              246.9    28.0   clkbuf_3_6_0_pclk_core_regs (BUFx12_ASAP7_75t_SL)
+   SS  pclk  earliest branch              269.4    22.5   clkbuf_4_13__f_pclk_core_regs (BUFx16f_ASAP7_75t_SL)
+   SS  pclk  earliest branch              301.9    32.5   clkbuf_split_19 (BUFx12_ASAP7_75t_SL)
+   SS  pclk  earliest sink                302.5     0.6   u_candidate_output.u_candidate_queue.stage_word[33]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
 
 The stages to the latest ``pclk`` sink at SS, the SRAM of bank 5, against
 the budget of the specification (Clock trees):

@@ -114,6 +114,36 @@ slows the cells behind each hold miss one flavour at a time and keeps a
 swap only while setup holds, speeds up the drivers of slew misses while
 setup and hold hold, and writes the database with its wires unchanged.
 
+On ``route_r4`` (flow variant ``r4swap``, 8 threads, about 6 minutes) the
+stage gave::
+
+   eco: before, slow setup 0.2 ps, hold 18.1 ps
+   eco: before, fast setup 304.6 ps, hold -3.4 ps
+   eco: before, 9 slew and 0 capacitance violations
+   eco: u_conflict_window.g_bank\[7\].u_table_bank.read_table$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+   eco: u_conflict_window.u_request_store.request_entries\[455\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+   eco: u_conflict_window.g_bank\[13\].u_table_bank.read_bit\[1\]$_DFF_P_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_R
+   eco: u_beat_input.u_beat_fifo.u_lrst_sync/_8_ AND2x2_ASAP7_75t_SL to AND2x2_ASAP7_75t_L
+   eco: u_beat_input.u_beat_fifo.u_lrst_sync/first_stage$_SDFF_PP0_ SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL
+   eco: u_beat_input.u_beat_fifo.u_ack_sync/_8_ AND2x2_ASAP7_75t_SL to AND2x2_ASAP7_75t_L
+   eco: u_beat_input.u_beat_fifo.u_lrst_sync/_8_ AND2x2_ASAP7_75t_L to AND2x2_ASAP7_75t_R
+   eco: 7 cells swapped for hold
+   eco: place22356 BUFx5_ASAP7_75t_L to BUFx5_ASAP7_75t_SL
+   eco: 9 slew pins, 1 drivers swapped
+   eco: swapped, slow setup 0.2 ps, hold 18.1 ps
+   eco: swapped, fast setup 304.6 ps, hold 0.4 ps
+   eco: swapped, 0 slew and 0 capacitance violations
+   eco: after, slow setup 0.2 ps, hold 18.1 ps
+   eco: after, fast setup 304.6 ps, hold 0.4 ps
+   eco: after, 0 slew and 0 capacitance violations
+
+The launching flop of the worst hold path, bank 7's ``read_table``, also
+starts setup paths, and swapping it to RVT kept setup at +0.2 ps. The run
+before it, which treated the scan flops as barred cells because ``SDF*`` is
+barred for synthesis, swapped only three gates and left hold at -3.4 ps.
+The swapped database was finished and signed off as run ``route_r4s``
+(``runs/signoff.rst``).
+
 What was not checked
 --------------------
 

@@ -104,6 +104,14 @@ repair, at the slow and fast corners, on placement estimates.
      - -39.1 ps, -54.9 ps (814 endpoints below zero)
      - 4,863
 
+Over the whole layout, ``route_r3`` holds 5,852 hold buffers (5,113 after
+the tree and 739 at global route) and ``route_r4`` 6,115 (4,863 after the
+tree of ``cts7`` and 1,252 at global route, where the exception was gone
+and the paths it had hidden were repaired). So no area was freed in the
+crossbar region, and the setup gain of ``route_r4`` comes from the repair
+margins at global route (``runs/estimate_error.rst``), not from fewer hold
+buffers.
+
 With the exception, the worst paths before repair, from the register
 bridge into ``pclk`` logic, were gone, but the count of hold buffers hardly
 moved, because the scan links make up most of it and stay. The freed area

@@ -27,3 +27,5 @@ cts6,clock tree and repair,,,,,,,"clusters of 40 within 70 um, 122 wide leaves s
 cts7,clock tree and repair,+0.2,,-9.6,,,,"as cts6 with the trunk repeater kept in place: pclk 335.0 to 415.3 ps derated, lclk 271.9 to 299.6 ps; 4863 hold buffers, fast hold left at -9.6 ps for global route"
 grt7,global route and repair,+65.0,0.0,9.6,0,,26902,"repair margins 65 ps setup, 25% slew, 20% capacitance: 144 slew buffers, 1252 hold buffers, 1134 s of repair; no overflow"
 route_r4,detailed route and GDS,+0.2,0.0,-3.4,0,1,14058,"cts7 and grt7 routed in 2979 s with one M6 marker at the notch edge; whole sign-off 24 passed, open: slack (hold), clocks (60.017 ps on 1 pin), electrical (9 slew pins), routing (1 marker); pclk insertion 372.3 ps at SS"
+r4swap,threshold-voltage swaps,+0.2,0.0,+0.4,,,,"flow/eco_swap.tcl on route_r4: 7 cells slower for hold, 1 driver faster for slew, no wire changed; extracted after: setup +0.2 ps, fast hold +0.4 ps, 0 slew pins"
+route_r4s,fill and GDS after the swaps,+0.2,0.0,+0.5,0,1,14058,"whole sign-off 24 passed; slack and electrical pass once the closed rows left pending; open: clocks (60.017 ps on 1 pin at TT), routing (1 marker); pclk insertion 372.3 ps at SS"

@@ -6,7 +6,7 @@ pollock_pfe,core_area_um2,62824.1
 pollock_pfe,die_area_um2,63930.5
 pollock_pfe,excepted_endpoints,23098
 pollock_pfe,exceptions,31
-pollock_pfe,hold_slack_ns,-0.003422
+pollock_pfe,hold_slack_ns,0.000472
 pollock_pfe,max_delays_ns,28.6667
 pollock_pfe,period_ns,0.853333
 pollock_pfe,power_mw,112.347

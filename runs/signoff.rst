@@ -5,14 +5,19 @@ Run ``route_r4`` took the placed database of ``route_r3`` (RTL ``bb541be``,
 RTL freeze) through the clock trees of ``cts7`` (``runs/clock_trees.rst``),
 global routing with the repair margins of ``runs/estimate_error.rst``
 (``grt7``), detailed routing (49 min 39 s on 8 threads, one marker left),
-fill and GDS, without the ECO stage (``runs/eco.rst``). It was signed off
-whole with ``signoff run signoff/pollock_pfe.toml -j 8 --record`` (about 37
-minutes, beside the hand-off views and the project's own checks). The
-command read ``SIGNOFF FAIL`` with 24 checks passed, because
-``signoff/pending`` still held the setup rows of ``route_r3``, which no
-longer fail, and had no row for the routing marker. Both were corrected
-after the run, so every item that fails now stands in ``signoff/pending``.
-The command was not run again on the corrected list.
+fill and GDS. Run ``route_r4s`` is its routed database after the
+threshold-voltage swaps of ``flow/eco_swap.tcl`` (``runs/eco.rst``: 8 cells
+swapped, no wire changed), then fill and GDS again. Both were signed off
+whole with ``signoff run signoff/pollock_pfe.toml -j 8 --record`` (about 33
+to 37 minutes each, beside the hand-off views and the project's own checks).
+
+Each whole run read ``SIGNOFF FAIL`` with 24 checks passed, because
+``signoff/pending`` still listed misses that the run had closed: the setup
+rows of ``route_r3`` in the run of ``route_r4``, and its hold and data slew
+rows in the run of ``route_r4s``. The rows were then removed (and the
+routing marker added after ``route_r4``), and
+``signoff run --only slack,electrical,clocks,routing`` was run again on
+``route_r4s`` with the corrected list (below).
 
 Sign-off results
 ----------------
@@ -44,27 +49,31 @@ Sign-off results
      - pass
      - every port budget holds at every corner; die area 63,931 um2
    * - slack
-     - open
-     - setup met in every mode and corner (+0.2 ps at SS in func and
-       capture, +220.8 ps in shift); hold -3.4 ps at FF on 3 endpoints in
-       func and capture and 4 in shift (bank 7 read_table to bank 4
-       hit_value ``SI``)
+     - pass in ``route_r4s``
+     - setup +0.2 ps at SS in func and capture, +220.8 ps in shift; hold
+       +0.8 ps at FF in func and capture, +0.5 ps in shift. In ``route_r4``
+       hold missed by 3.4 ps at FF on 3 endpoints (4 in shift), bank 7
+       ``read_table`` to bank 4 ``hit_value`` ``SI``
    * - clocks
      - open
      - clock-pin slew 60.017 ps at TT on 1 of 10,844 pins, against 60 ps;
        port skew passes
    * - electrical
-     - open
-     - 9 data pins over 0.32 ns at SS (worst 0.3308 ns), 2 at FF, none at TT
+     - pass in ``route_r4s``
+     - every pin within its limits; in ``route_r4`` 9 data pins were over
+       0.32 ns at SS (worst 0.3308 ns) and 2 at FF
 
 Against ``route_r3``, setup went from -56.5 ps on 113 endpoints to +0.2 ps,
-the clock-pin slew from 644 pins over (122.5 ps) to 1 pin over by 0.017 ps,
-and the data slew from 66 pins to 9. Hold got 1.5 ps worse.
+hold from -1.9 ps to +0.5 ps, the clock-pin slew from 644 pins over
+(122.5 ps) to 1 pin over by 0.017 ps, and the data slew from 66 pins over to
+none. The table's figures are those of ``route_r4s``, which equal
+``route_r4``'s in every check but slack and electrical.
 
 Project checks on the same layout
 ---------------------------------
 
-``make own-checks`` ran on the sign-off SPEF:
+``make own-checks`` ran on the sign-off SPEF of ``route_r4`` and again on
+that of ``route_r4s``:
 
 - Scan shift: all 8 chains shift their length, no mismatch.
 - Four-state reset check, OCC pulses and latency (11 cycles): pass (RTL

@@ -1,11 +1,11 @@
 Hand-off views
 ==============
 
-The hand-off views of run ``route_r4`` were written from its routed
+The hand-off views of run ``route_r4s`` were written from its routed
 database ``build/flow/results/asap7/pollock_pfe/base/6_final.odb`` and its
 ``6_final.gds`` with ``make views`` on 2 threads, beside that run's sign-off.
-The build took about 12 minutes from 00:35 to 00:47, each session alone, and
-the read-back checks at its end passed::
+The build took about 12 minutes from 01:43 to 01:55, each session alone, and
+the read-back checks at its end passed, as they had for run ``route_r4``::
 
    check_views: netlist has 334 ports
    check_views: abstract 304344 x 210060 dbu, 334 pins, 30 obstructions

@@ -10,18 +10,19 @@ is hardened flat in ASAP7 with OpenROAD-flow-scripts, on an L-shaped outline
 whose northeast notch holds the VM cluster's SRAMs, and is placed four times
 on the chip.
 
-![Routed pollock_pfe of run route_r4, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
+![Routed pollock_pfe of run route_r4s, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
 
 The block is **not signed off**. The RTL is frozen at commit `bb541be`, and
-the final layout is run `route_r4` (flow files of commit `19853b3`, whose
-clock-tree repair still ran with the hold exception that this commit
-removed, `runs/hold_buffers.rst`; results in `runs/signoff.rst`). Its whole `signoff` run passed 24
-checks. Setup now meets in every mode and corner. Still open, each with its
-figure in `signoff/pending`: hold by 3.4 ps at FF on 3 to 4 endpoints, one
-clock pin 0.017 ps over the 60 ps slew limit at TT, 9 data pins over the
-slew limit at SS, one routing marker at the notch edge, the `pclk`
-insertion delay at SS (372.3 ps against 350 ps), and two reset cases that
-the frozen RTL fails. Release 1.0 has not been marked (see below).
+the final layout is run `route_r4s`: the routed database of run `route_r4`
+(flow files of commit `19853b3`, whose clock-tree repair still ran with the
+hold exception that this commit removed, `runs/hold_buffers.rst`) after the
+threshold-voltage swap stage of commit `4ce9a67` (`runs/eco.rst`). Its
+whole `signoff` run is in `runs/signoff.rst`. Setup, hold and data slew now
+meet in every mode and corner. Still open, each with its figure in
+`signoff/pending`: one clock pin 0.017 ps over the 60 ps slew limit at TT,
+one routing marker at the notch edge, the `pclk` insertion delay at SS
+(372.3 ps against 350 ps), and two reset cases that the frozen RTL fails.
+Release 1.0 has not been marked (see below).
 
 The hand-off views (GDS, LEF with the notch and Pad left free, netlists,
 Liberty and SPEF for SS, TT and FF, the SDC of each mode and the scan chain
@@ -30,7 +31,7 @@ integration notes for the chip team are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are those of run `route_r4` unless the row says otherwise.
+Figures are those of run `route_r4s` unless the row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -38,12 +39,12 @@ Figures are those of run `route_r4` unless the row says otherwise.
 | Beats lost on random payload | 0 | 0 | `signoff` bench |
 | Line rate at every reorder depth | 1.5 cycles per beat, no loss, depths 2 to 8 | 1.500 and 0 lost at depths 2, 4 and 8 (6,583 beats each) | `make depth` (RTL) |
 | Setup at SS, every mode | slack of 0 or more | met: +0.2 ps in func and capture, +220.8 ps in shift | `signoff` slack |
-| Hold at SS and FF, every mode | slack of 0 or more | missed: -3.4 ps at FF on 3 endpoints (4 in shift); met at SS and TT | `signoff` slack |
+| Hold at SS and FF, every mode | slack of 0 or more | met: +0.5 ps at FF in shift and +0.8 ps in func and capture (-3.4 ps before the swap stage); +18.1 ps at SS | `signoff` slack |
 | Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles | `make latency` (RTL) |
 | Skew within `lclk` and `pclk` | 80 ps | `pclk` 69.8 ps and `lclk` 35.9 ps at SS, at most 69.8 ps at any corner | `make own-checks` |
 | Insertion delay, pin through OCC | 350 ps | missed: `pclk` 372.3 ps at SS; met at TT (294.9 ps) and FF; `lclk` 278.0 ps at SS | `make own-checks` |
 | Clock-pin slew at TT | 60 ps | missed: 60.017 ps on 1 of 10,844 pins | `signoff` clocks |
-| Data slew | 0.32 ns | missed: 9 pins over at SS (worst 0.3308 ns), 2 at FF | `signoff` electrical |
+| Data slew | 0.32 ns | met at every corner (9 pins over at SS before the swap stage) | `signoff` electrical |
 | Routing | no overflow, no violation | 0 overflow; 1 marker after detailed routing (M6 spacing to the notch obstruction) | `signoff` routing |
 | DRC and LVS | clean | pass | `signoff` drc, lvs |
 | Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir |
@@ -139,10 +140,11 @@ machine, so the time on an idle machine was not measured.
 
 `make signoff` runs the whole chain on 8 threads: about 35 minutes to
 placement, 12 for the clock trees, 30 for global routing with its repair
-margins, 50 for detailed routing and 8 for fill and GDS, then the hand-off
-views, the project's own checks and about 37 minutes of `signoff run`. It
-has not been run as one command from a clean checkout: run `route_r4` ran
-stage by stage from the placed database of `route_r3`. The project's own
+margins, 50 for detailed routing, 6 for the threshold-voltage swaps and 8
+for fill and GDS, then the hand-off views, the project's own checks and
+about 37 minutes of `signoff run`. It has not been run as one command from
+a clean checkout: run `route_r4s` ran stage by stage from the placed
+database of `route_r3`. The project's own
 checks (`make own-checks`) cover the targets that `signoff` does not
 measure. Each exits 1 on a missed target, and a miss passes only while
 `signoff/pending` lists its key (`scan_shift`, `reset_xcheck`,
@@ -164,7 +166,13 @@ The flow's stages after placement are these:
   repair on the global-route parasitics with margins of 65 ps of setup, 25%
   of slew and 20% of capacitance, derived from the estimate's error on
   `route_r3` (`runs/estimate_error.rst`).
-- Detailed route, fill and GDS.
+- Detailed route.
+- Threshold-voltage swaps on the routed database (`flow/eco_swap.tcl`,
+  `runs/eco.rst`): cells behind a hold miss are slowed and drivers of a
+  slew miss are sped up, within their footprint, while setup holds. On
+  `route_r4` seven swaps closed hold (-3.4 to +0.4 ps at FF) and one closed
+  the 9 slew pins, with no wire changed.
+- Fill and GDS.
 
 The routed-database ECO (`make -f flow/flow.mk flow-eco`, `flow/eco.tcl`,
 `runs/eco.rst`) extracts the routed wires in a session of its own, repairs
@@ -177,10 +185,6 @@ It is therefore not part of `make signoff`.
 
 Open items, each with its figure in `signoff/pending`:
 
-- Hold misses by 3.4 ps at FF on 3 endpoints in func and capture and 4 in
-  shift, scan links of the table banks. Global route repaired hold to
-  +9.6 ps at FF on its estimates.
-- Data slew: 9 pins over 0.32 ns at SS (worst 0.3308 ns) and 2 at FF.
 - Clock slew at TT: one pin at 60.017 ps against 60 ps. The split leaves
   took the other 643 pins of `route_r3` under the limit.
 - Routing: one M6 marker where a net passes within spacing of the notch
@@ -208,4 +212,4 @@ Open items, each with its figure in `signoff/pending`:
 
 Release 1.0 is not marked. Its condition is a `make signoff` run from a
 clean checkout, which has not been made, and the block is not signed off:
-the open items above stand, with the best routed database, run `route_r4`.
+the open items above stand, with the best routed database, run `route_r4s`.
