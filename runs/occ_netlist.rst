@@ -190,3 +190,14 @@ Because every cell switches without delay, a glitch at the multiplexer
 from its select changing close to a clock edge would not show. Only the
 slow Liberty files were read, and the typical and fast statetables were not
 compared with them.
+
+Final netlist
+-------------
+
+``make occ-netlist`` ran again on the routed netlist of run ``route_r4s``,
+whose OCC gates take their clock pins directly and whose OCC flops have
+fewer delay buffers (``runs/clock_trees.rst``). It passed in 23 s: 2 pulses
+in every capture of the selected OCC and none in the other, for both values
+of ``test_capture_sel``, 50 ``lclk`` and 75 ``pclk`` pulses in 64 ns of
+functional operation, the launch at least 5.20 functional periods after
+``scan_en`` fell and the switch to ``tclk`` at most 2.4 ns after it rose.

@@ -51,7 +51,7 @@ Figures are those of run `route_r4s` unless the row says otherwise.
 | Starting utilization over the L | 48% | 48.1% | `scripts/check_floorplan.py` |
 | SLVT share of cells | at most 32% | 13.1% of logic cells (12.1% of all standard cells) | `scripts/check_cells.py` |
 | Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass | `make own-checks` |
-| OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL and on the OCC cells of the routed netlist of `route_r3` | `make occ`, `make occ-netlist` |
+| OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL and on the OCC cells of the routed netlist | `make occ`, `make occ-netlist` |
 | Resets | as `doc/interface.rst` states | missed in 2 cases (a table write met by `prst_n`, a start after overlapping resets) | `make reset-cases` (RTL) |
 | Size | 100,000 cells planned by the limits | 84,515 cells, buffers and ties aside | `signoff` size |
 | Mutants | 85% of 30, 70% of 20 in control | pass, three survivors | `signoff` mutants |
