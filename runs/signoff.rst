@@ -17,7 +17,16 @@ rows of ``route_r3`` in the run of ``route_r4``, and its hold and data slew
 rows in the run of ``route_r4s``. The rows were then removed (and the
 routing marker added after ``route_r4``), and
 ``signoff run --only slack,electrical,clocks,routing`` was run again on
-``route_r4s`` with the corrected list (below).
+``route_r4s`` with the corrected list (about 17 minutes). It read::
+
+   PASS  electrical   19 of 19 items passed, 476 s
+   PASS  slack        54 of 54 items passed, 476 s
+   OPEN  clocks       24 of 27 items passed, 1003 s
+   OPEN  routing      5 of 6 items passed, 1006 s
+   SIGNOFF PARTIAL pollock_pfe (not signed off): 2 passed; open: routing, clocks; ...
+
+With the checks of the whole run, every check of ``route_r4s`` passes or is
+open on a listed item only.
 
 Sign-off results
 ----------------
