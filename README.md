@@ -95,9 +95,9 @@ detailed placement. That last step fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply,
 runs `signoff run --early` on the placed database, and holds the placement
 to the floorplan and scan targets with `scripts/check_floorplan.py`. The
-checks and the flow run side by side. A clean clone took 24 minutes 15 s
-with an empty `HOME` on 15 cores, while a sign-off and an ECO run shared the
-machine, so the time on an idle machine was not measured.
+checks and the flow run side by side. A clean clone of commit `e2706b4`
+took 17 minutes 6 s with an empty `HOME` on 15 cores, while a partial
+sign-off run shared the machine.
 
 | Command | What it does |
 |---|---|
