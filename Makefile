@@ -77,10 +77,12 @@ place: flow-place
 -include tests/scan/scan.mk
 -include scripts/signoff_checks.mk
 
-# Whole chain: layout to GDS with the threshold-voltage swaps on the routed
-# database, hand-off views, own checks and sign-off
+# Whole chain: layout to GDS with the nets beside the route stage's markers
+# routed again and the threshold-voltage swaps on the routed database,
+# hand-off views, own checks and sign-off
 signoff:
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-route
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-route-fix
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-eco-swap
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-finish
 	$(MAKE) --no-print-directory views

@@ -23,6 +23,14 @@ export CORNER          = WC
 export CORNERS         = slow fast
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner is loaded only by the swap stage's check of the
+# clock-pin slew, which sign-off holds to 60 ps at TT on ASAP7.
+export TYP_LIB_FILES   = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export PFE_CLOCK_SLEW_TT_PS = 60
+# The swap stage speeds up the cells on paths with less than this much
+# setup slack at SS, so that the signed-off setup figure does not rest on
+# the last tenth of a picosecond (on route_r4 one swap took 0.2 ps to 5.9).
+export PFE_SWAP_SETUP_MARGIN_PS = 3
 
 # Synthesis
 # LVT comes first, so flops and clock buffers are LVT and SLVT is taken only where speed needs it.

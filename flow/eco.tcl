@@ -1,12 +1,25 @@
 # Routed-database ECO
+# With PFE_ECO_REPAIR = 0 the stage repairs nothing and only routes again
+# the nets beside the route stage's markers. PFE_ECO_INPUT and PFE_ECO_STEM
+# name the database that it starts from and the stem of what it writes.
 
+if {![info exists ::env(PFE_ECO_REPAIR)]} {
+    set ::env(PFE_ECO_REPAIR) 1
+}
+if {![info exists ::env(PFE_ECO_INPUT)]} {
+    set ::env(PFE_ECO_INPUT) 5_3_fillcell.odb
+}
+if {![info exists ::env(PFE_ECO_STEM)]} {
+    set ::env(PFE_ECO_STEM) 5_4_eco
+}
+set stem $::env(PFE_ECO_STEM)
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(PFE_ECO_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 
 source $::env(PFE_ROOT)/flow/eco_extract.tcl
 
-pfe_extract $::env(RESULTS_DIR)/5_3_fillcell.odb before
+pfe_extract $::env(RESULTS_DIR)/$::env(PFE_ECO_INPUT) ${stem}_before
 # The port budgets follow the routed tree
 set ::clock_tree_built 1
 read_sdc $::env(PFE_SDC_FILE)
@@ -42,38 +55,40 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
 global_route -start_incremental
 
-# Repair slew and capacitance, then setup, then hold
-# A net that the repair changes loses its extracted parasitics, and without
-# a source for new ones it is timed on wire-load models (EST-0027), which
-# made the moves look better than they were: setup read 10.2 ps after repair
-# and -83.7 ps once routed. So changed nets are estimated from their
-# placement (their global routes can miss a pin, RSZ-0074), and every
-# other net keeps its extraction.
-est::set_parasitics_src placement
-set_dont_use $::env(DONT_USE_CELLS)
-repair_design_helper
+if {$::env(PFE_ECO_REPAIR)} {
+    # Repair slew and capacitance, then setup, then hold
+    # A net that the repair changes loses its extracted parasitics, and without
+    # a source for new ones it is timed on wire-load models (EST-0027), which
+    # made the moves look better than they were: setup read 10.2 ps after repair
+    # and -83.7 ps once routed. So changed nets are estimated from their
+    # placement (their global routes can miss a pin, RSZ-0074), and every
+    # other net keeps its extraction.
+    est::set_parasitics_src placement
+    set_dont_use $::env(DONT_USE_CELLS)
+    repair_design_helper
 
-# Keep 10 ps of setup for the detailed wires of the changed nets
-set ::env(SETUP_SLACK_MARGIN) 10
-repair_timing_helper -setup
-repair_timing_helper -hold
-pfe_report repaired
+    # Keep 10 ps of setup for the detailed wires of the changed nets
+    set ::env(SETUP_SLACK_MARGIN) 10
+    repair_timing_helper -setup
+    repair_timing_helper -hold
+    pfe_report repaired
 
-# Legalize only new and resized cells
-set unchanged {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend unchanged $inst
+    # Legalize only new and resized cells
+    set unchanged {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+            && [$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend unchanged $inst
+        }
     }
+    detailed_placement
+    foreach inst $unchanged {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement -verbose
 }
-detailed_placement
-foreach inst $unchanged {
-    $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
 # Count changed cells and collect their nets
 set added 0
@@ -176,7 +191,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
 append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-set drc_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
 lappend route_args -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
 detailed_route {*}$route_args
 
@@ -188,7 +203,7 @@ while {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [check_antennas] && $antenna_rou
     detailed_route {*}$route_args
     incr antenna_rounds
 }
-check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
+check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
 if {![design_is_routed -verbose]} {
     error "eco: the design has unrouted nets"
 }
@@ -202,9 +217,9 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
-orfs_write_db $::env(RESULTS_DIR)/5_4_eco.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco.sdc
+orfs_write_db $::env(RESULTS_DIR)/$stem.odb
+orfs_write_sdc $::env(RESULTS_DIR)/$stem.sdc
 
 # Judge the result on its own extraction
-pfe_extract $::env(RESULTS_DIR)/5_4_eco.odb after
+pfe_extract $::env(RESULTS_DIR)/$stem.odb ${stem}_after
 pfe_report after

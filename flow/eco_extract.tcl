@@ -7,7 +7,7 @@
 # it runs in a session of its own, on a database that has been written.
 # The kit's extraction rules hold one corner, so one SPEF serves both.
 proc pfe_extract {odb tag} {
-    set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+    set spef $::env(RESULTS_DIR)/$tag.spef
     puts "eco: extracting $odb"
     exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit << "
         read_db $odb

@@ -2,14 +2,20 @@
 
 # The LVT, RVT and SLVT cells of a function share one footprint and pin
 # layout, so a swap changes no placement and no wire. The stage fixes the
-# last hold misses by slower cells and the last slew misses by faster
-# drivers, and keeps every swap that leaves setup and hold met.
+# last setup misses by faster cells, the last hold misses by slower cells,
+# the last slew misses by faster drivers and the last clock-pin slew misses
+# at the typical corner by lighter dummy loads, and keeps every swap that
+# leaves setup and hold met.
+# PFE_SWAP_INPUT names the routed database that it starts from.
+if {![info exists ::env(PFE_SWAP_INPUT)]} {
+    set ::env(PFE_SWAP_INPUT) 5_3_fillcell.odb
+}
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design $::env(PFE_SWAP_INPUT) 5_1_grt.sdc
 source $::env(PFE_ROOT)/flow/eco_extract.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
-pfe_extract $::env(RESULTS_DIR)/5_3_fillcell.odb swap_before
+pfe_extract $::env(RESULTS_DIR)/$::env(PFE_SWAP_INPUT) 5_4_swap_before
 set ::clock_tree_built 1
 read_sdc $::env(PFE_SDC_FILE)
 pfe_report before
@@ -70,6 +76,62 @@ proc pfe_driver_cell {pin} {
     }
     return [list [sta::sta_to_db_inst [$driver instance]] $driver]
 }
+
+# Speed up the cells on each setup miss
+# Each path at the slow corner with less than PFE_SWAP_SETUP_MARGIN_PS of
+# slack (0 unless set) is walked from its endpoint back to its start, and
+# each cell on it is tried one flavour faster until the endpoint reaches
+# the margin. A swap stays only if it raises the endpoint's slack, leaves
+# the worst slack no lower than the margin or its own value before, and
+# leaves hold no worse than it was. Where setup is met this step does
+# nothing.
+if {![info exists ::env(PFE_SWAP_SETUP_MARGIN_PS)]} {
+    set ::env(PFE_SWAP_SETUP_MARGIN_PS) 0
+}
+set ::pfe_setup_margin $::env(PFE_SWAP_SETUP_MARGIN_PS)
+set ::pfe_hold_floor [expr {min(0.0, [worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+proc pfe_setup_gained {} {
+    if {[get_property $::pfe_endpoint slack_max] <= $::pfe_endpoint_slack} {
+        return 0
+    }
+    if {[worst_slack -max -corner slow] < min($::pfe_setup_margin, $::pfe_worst_setup)} {
+        return 0
+    }
+    if {min([worst_slack -min -corner fast], [worst_slack -min -corner slow]) < $::pfe_hold_floor} {
+        return 0
+    }
+    return 1
+}
+set swapped 0
+for {set round 0} {$round < 10} {incr round} {
+    set paths [find_timing_paths -path_delay max -corner slow -slack_max $::pfe_setup_margin -group_path_count 200 -endpoint_path_count 1]
+    if {![llength $paths]} {
+        break
+    }
+    set before $swapped
+    foreach path $paths {
+        set ::pfe_endpoint [get_property $path endpoint]
+        set cells {}
+        foreach point [get_property $path points] {
+            set pin [get_property $point pin]
+            if {[get_property $pin direction] eq "output"} {
+                lappend cells [sta::sta_to_db_inst [$pin instance]]
+            }
+        }
+        foreach inst [lreverse $cells] {
+            set ::pfe_endpoint_slack [get_property $::pfe_endpoint slack_max]
+            if {$::pfe_endpoint_slack >= $::pfe_setup_margin} {
+                break
+            }
+            set ::pfe_worst_setup [worst_slack -max -corner slow]
+            incr swapped [pfe_try_swap $inst 1 pfe_setup_gained]
+        }
+    }
+    if {$swapped == $before} {
+        break
+    }
+}
+puts "eco: $swapped cells swapped for setup"
 
 # Slow the cells ahead of each hold miss
 # Each failing endpoint at either corner is followed back through its
@@ -154,11 +216,97 @@ foreach name [lsort -unique $pins] {
     }
 }
 puts "eco: [llength [lsort -unique $pins]] slew pins, $swapped drivers swapped"
+
+# Bring the clock-pin slew under sign-off's bar at the typical corner
+# Sign-off holds every register clock pin to PFE_CLOCK_SLEW_TT_PS at TT, a
+# corner that this session does not load. A session of its own reads the
+# typical libraries, the swapped database and the extraction (a swap moves
+# no wire), and lists the pins over the bar. On the clock net of each, the
+# tree's dummy loads, which drive nothing, step to the flavour with the
+# least input capacitance, and the driver steps to a faster one, while setup
+# stays met and hold stays where the swaps above left it.
+proc pfe_clock_slew_tt {round} {
+    set odb $::env(RESULTS_DIR)/5_4_swap_tt.odb
+    orfs_write_db $odb
+    set output [exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit << "
+        foreach file {$::env(TYP_LIB_FILES)} {
+            read_liberty \$file
+        }
+        read_db $odb
+        set ::clock_tree_built 1
+        set ::env(PFE_ROOT) $::env(PFE_ROOT)
+        read_sdc $::env(PFE_SDC_FILE)
+        read_spef $::env(RESULTS_DIR)/5_4_swap_before.spef
+        set count 0
+        set worst 0.0
+        foreach pin \[all_registers -clock_pins\] {
+            incr count
+            set slew \[get_property \$pin slew_max\]
+            set worst \[expr {max(\$worst, \$slew)}\]
+            if {\$slew > $::env(PFE_CLOCK_SLEW_TT_PS)} {
+                puts \"pfe_tt: \[get_full_name \$pin\] \$slew\"
+            }
+        }
+        puts \"pfe_tt: \$count clock pins, worst \$worst\"
+    " 2>@stderr]
+    file delete $odb
+    if {![regexp -line {^pfe_tt: (\d+) clock pins, worst ([0-9.]+)$} $output -> count worst] || $count == 0} {
+        error "eco: the typical-corner session read no clock pins"
+    }
+    set over {}
+    foreach {- pin slew} [regexp -all -inline -line {^pfe_tt: (\S+) ([0-9.]+)$} $output] {
+        lappend over $pin
+        puts "eco: round $round, $pin at [format %.3f $slew] ps at TT"
+    }
+    puts "eco: round $round, [llength $over] of $count clock pins over $::env(PFE_CLOCK_SLEW_TT_PS) ps at TT, worst [format %.3f $worst] ps"
+    return $over
+}
+
+set ::pfe_hold_floor [expr {min(0.0, [worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+set swapped 0
+for {set round 0} {$round < 4} {incr round} {
+    set over [pfe_clock_slew_tt $round]
+    if {![llength $over]} {
+        break
+    }
+    set before $swapped
+    set nets {}
+    foreach name $over {
+        dict set nets [get_full_name [get_nets -of_objects [get_pins $name]]] 1
+    }
+    foreach name [dict keys $nets] {
+        set net [get_nets $name]
+        foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+            set inst [sta::sta_to_db_inst [$pin instance]]
+            set loads 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    incr loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+                }
+            }
+            if {$loads == 0} {
+                while {[pfe_try_swap $inst -1 pfe_hold_kept]} {
+                    incr swapped
+                }
+            }
+        }
+        set found [pfe_driver_cell [lindex [get_pins -of_objects $net -filter "direction == input"] 0]]
+        if {$found ne ""} {
+            while {[pfe_try_swap [lindex $found 0] 1 pfe_hold_kept]} {
+                incr swapped
+            }
+        }
+    }
+    if {$swapped == $before} {
+        break
+    }
+}
+puts "eco: $swapped cells swapped for clock-pin slew at TT"
 pfe_report swapped
 
 orfs_write_db $::env(RESULTS_DIR)/5_4_swap.odb
 orfs_write_sdc $::env(RESULTS_DIR)/5_4_swap.sdc
 
 # Judge the result on its own extraction
-pfe_extract $::env(RESULTS_DIR)/5_4_swap.odb swap_after
+pfe_extract $::env(RESULTS_DIR)/5_4_swap.odb 5_4_swap_after
 pfe_report after

@@ -28,7 +28,7 @@ PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)') $(PFE_ORFS_ARGS)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image flow-final-image ci-place ci-global-checks ci-legal-checks ci-early \
-	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-eco flow-eco-swap flow-finish
+	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-route-fix flow-eco flow-eco-swap flow-finish
 
 $(PFE_BUILD)/floorplan.mk: $(PFE_ROOT)/flow/floorplan.py
 	@mkdir -p $(PFE_BUILD)
@@ -133,10 +133,23 @@ flow-eco: $(PFE_BUILD)/floorplan.mk
 	cp $(PFE_RESULTS)/5_4_eco.odb $(PFE_RESULTS)/5_route.odb
 	cp $(PFE_RESULTS)/5_4_eco.sdc $(PFE_RESULTS)/5_route.sdc
 
+# Route again the nets beside the route stage's markers
+# The routed-database ECO runs without repair. Where the route stage ended
+# clean, its filled database passes on unchanged.
+flow-route-fix: $(PFE_BUILD)/floorplan.mk
+	test -f $(PFE_REPORTS)/5_route_drc.rpt
+	if grep -q '^violation type' $(PFE_REPORTS)/5_route_drc.rpt; then \
+		$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_fix \
+			PFE_ECO_REPAIR=0 PFE_ECO_STEM=5_4_fix; \
+	else \
+		cp $(PFE_RESULTS)/5_3_fillcell.odb $(PFE_RESULTS)/5_4_fix.odb; \
+	fi
+
 # Threshold-voltage swaps on the routed database
-# They change no wire, so the swapped database stands in for the routed one.
+# They start from the database of flow-route-fix and change no wire, so the
+# swapped database stands in for the routed one.
 flow-eco-swap: $(PFE_BUILD)/floorplan.mk
-	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_swap
+	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_swap PFE_SWAP_INPUT=5_4_fix.odb
 	cp $(PFE_RESULTS)/5_4_swap.odb $(PFE_RESULTS)/5_route.odb
 	cp $(PFE_RESULTS)/5_4_swap.sdc $(PFE_RESULTS)/5_route.sdc
 
