@@ -144,6 +144,111 @@ barred for synthesis, swapped only three gates and left hold at -3.4 ps.
 The swapped database was finished and signed off as run ``route_r4s``
 (``runs/signoff.rst``).
 
+Marker reroute and three more swap steps (runs ``fix4``, ``swap5``, ``swap6``)
+-------------------------------------------------------------------------------
+
+``route_r4`` ended its detailed route with one marker, and sign-off's clock
+check had one pin over its bar at TT::
+
+   violation type: Metal Spacing
+           srcs: obstruction:  obstruction: ... net:_013018_
+           bbox = (182.4430, 141.1200) - (182.5120, 141.1520) on Layer M6
+   slew/func/TT  60.017 ps (at most 60), u_conflict_window.u_request_store.g_slot[5].mask[4]$_DFF_P_/CLK
+
+The route's marker is a single net, so the routed-database ECO now runs
+without repair (``PFE_ECO_REPAIR = 0``) as a stage of its own,
+``flow-route-fix``: it destroys the wires of the nets that the route
+stage's markers name, keeps guides only on them, and routes them with the
+stock route arguments. On a copy of ``route_r4`` (flow variant ``fix4``, 6
+threads) its lines were::
+
+   eco: 1 nets beside the route stage's markers
+   eco: 0 cells added, 0 resized or moved, 0 removed, 1 nets touched
+   [INFO DRT-0199]   Number of violations = 2.      (0th iteration)
+   [INFO DRT-0199]   Number of violations = 2.      (1st)
+   [INFO DRT-0199]   Number of violations = 1.      (2nd)
+   [INFO DRT-0199]   Number of violations = 1.      (3rd, guides tiles)
+   [INFO DRT-0199]   Number of violations = 0.      (4th, stubborn tiles)
+   [INFO DRT-0267] cpu time = 01:12:23, elapsed time = 00:13:04, memory = 21412.05 (MB), peak = 22301.51 (MB)
+   eco: 1 nets routed, 0 routing violations, 0 antenna rounds
+   eco: after, slow setup 0.2 ps, hold 18.1 ps
+   eco: after, fast setup 304.6 ps, hold -3.4 ps
+
+The clock pin over the bar is a flop 88 um from its leaf buffer: the leaf
+``clknet_leaf_6`` of request-store slot 5 has its buffer (``BUFx12`` SLVT)
+at (128.8, 96.7) um, fifteen flops within 8 um of (122, 99) um, and
+``mask[4]`` at (182.3, 71.0) um. It sat there already in the clock-tree
+database ``cts7``, so the split of leaves wider than 24 um did not reach it;
+why was not traced. The leaf's driver is already SLVT, but the leaf also
+carries the tree's dummy load ``clkload19`` (``CKINVDCx5p33`` SLVT), whose
+input capacitance at TT is 3.955 fF in SLVT and 3.702 fF in RVT, and which
+drives nothing. The swap stage therefore gained a step at the typical
+corner, which its own session does not load: an OpenROAD session of its own
+reads the TT libraries, the swapped database and the extraction, and lists
+every register clock pin over ``PFE_CLOCK_SLEW_TT_PS`` (60 ps); on the
+clock net of each, dummy loads step to the flavour with the least input
+capacitance and the driver to a faster one, while setup stays met and hold
+stays where the earlier swaps left it. It also gained a setup step ahead
+of the hold step: cells on each path with less than
+``PFE_SWAP_SETUP_MARGIN_PS`` of slack at SS (3 ps in the flow's
+configuration) step one flavour faster, and a swap stays only if it raises
+its endpoint's slack without lowering the worst slack or hold.
+
+Run ``swap5`` (no setup margin) and run ``swap6`` (3 ps), each on a copy of
+``route_r4`` with 4 threads, gave the same seven hold swaps and one slew
+swap as ``r4swap``, and then::
+
+   eco: round 0, u_conflict_window.u_request_store.g_slot[5].mask[4]$_DFF_P_/CLK at 60.017 ps at TT
+   eco: round 0, 1 of 10862 clock pins over 60 ps at TT, worst 60.017 ps
+   eco: clkload19 CKINVDCx5p33_ASAP7_75t_SL to CKINVDCx5p33_ASAP7_75t_L
+   eco: clkload19 CKINVDCx5p33_ASAP7_75t_L to CKINVDCx5p33_ASAP7_75t_R
+   eco: round 1, 0 of 10862 clock pins over 60 ps at TT, worst 59.824 ps
+   eco: 2 cells swapped for clock-pin slew at TT
+
+Run ``swap6`` swapped one cell for setup (``eco: 1 cells swapped for
+setup``), which took the worst setup at SS from +0.2 to +5.9 ps; its
+extraction after read::
+
+   eco: after, slow setup 5.9 ps, hold 18.1 ps
+   eco: after, fast setup 304.6 ps, hold 0.4 ps
+   eco: after, 0 slew and 0 capacitance violations
+
+Both stages joined ``make signoff``, route fix first. The swap stage then
+ran on ``fix4``'s rerouted database with the committed settings and gave
+the lines of ``swap6`` again. ``fix4`` was finished (fill, final report,
+GDS) and judged by ``signoff run --only slack,electrical,clocks,routing,lvs``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``route_r4s``
+     - ``fix4``
+   * - setup at SS (func, capture)
+     - +0.2 ps
+     - +5.9 ps
+   * - hold at FF (shift; func and capture)
+     - +0.5 ps; +0.8 ps
+     - +0.5 ps; +0.8 ps
+   * - clock-pin slew at TT
+     - 60.017 ps, 1 of 10,844 pins over
+     - 59.824 ps, 0 over
+   * - data slew
+     - 0 pins over
+     - 0 pins over; worst 0.311 ns against 0.32
+   * - router markers
+     - 1
+     - 0 (``rules``, ``opens`` and ``shorts`` pass)
+   * - ``lvs``
+     - pass
+     - pass, ``gds/wires``: 0 wires, vias or pins of the database missing
+
+The verdict was SIGNOFF FAIL only because the pending rows of the clock
+slew and of the M6 marker were still listed (``nothing fails under the
+pending row ...: remove the row``); every measured item of the five
+groups passed. The whole chain, from a clean checkout, is the release run
+(``runs/release.rst``).
+
 What was not checked
 --------------------
 

@@ -29,3 +29,6 @@ grt7,global route and repair,+65.0,0.0,9.6,0,,26902,"repair margins 65 ps setup,
 route_r4,detailed route and GDS,+0.2,0.0,-3.4,0,1,14058,"cts7 and grt7 routed in 2979 s with one M6 marker at the notch edge; whole sign-off 24 passed, open: slack (hold), clocks (60.017 ps on 1 pin), electrical (9 slew pins), routing (1 marker); pclk insertion 372.3 ps at SS"
 r4swap,threshold-voltage swaps,+0.2,0.0,+0.4,,,,"flow/eco_swap.tcl on route_r4: 7 cells slower for hold, 1 driver faster for slew, no wire changed; extracted after: setup +0.2 ps, fast hold +0.4 ps, 0 slew pins"
 route_r4s,fill and GDS after the swaps,+0.2,0.0,+0.5,0,1,14058,"whole sign-off 24 passed; slack and electrical pass once the closed rows left pending; open: clocks (60.017 ps on 1 pin at TT), routing (1 marker); pclk insertion 372.3 ps at SS"
+swap5,threshold-voltage swaps,+0.2,0.0,+0.4,,,,"flow/eco_swap.tcl with the clock-pin slew step at TT on route_r4: as r4swap, then clkload19 from SLVT to RVT took the worst clock pin at TT from 60.017 to 59.824 ps"
+swap6,threshold-voltage swaps,+5.9,0.0,+0.4,,,,"as swap5 with a 3 ps setup margin at SS: one cell sped up, setup +0.2 to +5.9 ps"
+fix4,route fix and swaps,+5.9,0.0,+0.5,0,0,14058,"route_r4 with the marker's one net routed again (13 min, 0 violations), then the committed swap stage, fill and GDS; signoff --only slack,electrical,clocks,routing,lvs: every measured item passes, FAIL only on two stale pending rows; clock-pin slew 59.824 ps at TT"

@@ -97,7 +97,8 @@ runs `signoff run --early` on the placed database, and holds the placement
 to the floorplan and scan targets with `scripts/check_floorplan.py`. The
 checks and the flow run side by side. A clean clone of commit `e2706b4`
 took 17 minutes 6 s with an empty `HOME` on 15 cores, while a partial
-sign-off run shared the machine.
+sign-off run shared the machine; a clean clone of commit `97a1d73` took
+19 minutes 1 s while a whole `make signoff` ran beside it on 8 threads.
 
 | Command | What it does |
 |---|---|
@@ -118,7 +119,7 @@ sign-off run shared the machine.
 | `make own-checks` | scan shift, four-state reset check, OCC pulses, latency, clock skew and insertion, SLVT share and utilization on the final layout |
 | `make views` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode into `build/views` |
 | `make -f flow/flow.mk flow-final-image` | the layout picture of the final design (`runs/final.png`) |
-| `make -f flow/flow.mk flow-cts flow-grt flow-route flow-eco flow-finish` | each layout stage in turn, a database saved after each |
+| `make -f flow/flow.mk flow-cts flow-grt flow-route flow-route-fix flow-eco-swap flow-finish` | each layout stage in turn, a database saved after each |
 
 `build/` may be a link to a folder outside the checkout.
 
@@ -167,11 +168,18 @@ The flow's stages after placement are these:
   of slew and 20% of capacitance, derived from the estimate's error on
   `route_r3` (`runs/estimate_error.rst`).
 - Detailed route.
+- Route fix (`flow-route-fix`, `runs/eco.rst`): the routed-database ECO
+  without repair routes again only the nets that the route stage's last
+  markers name, after clearing the guides of every other net. On
+  `route_r4` its one net routed clean in 13 minutes.
 - Threshold-voltage swaps on the routed database (`flow/eco_swap.tcl`,
-  `runs/eco.rst`): cells behind a hold miss are slowed and drivers of a
-  slew miss are sped up, within their footprint, while setup holds. On
-  `route_r4` seven swaps closed hold (-3.4 to +0.4 ps at FF) and one closed
-  the 9 slew pins, with no wire changed.
+  `runs/eco.rst`), within each cell's footprint and with no wire changed:
+  cells on paths with less than 3 ps of setup at SS are sped up, cells
+  behind a hold miss are slowed, drivers of a slew miss are sped up, and
+  on each clock net with a pin over 60 ps at TT, read in a session that
+  loads the typical libraries, the tree's dummy loads step to the flavour
+  with the least input capacitance. A swap stays only while setup and hold
+  hold.
 - Fill and GDS.
 
 The routed-database ECO (`make -f flow/flow.mk flow-eco`, `flow/eco.tcl`,
@@ -181,7 +189,8 @@ rest locked, and routes only the changed nets and those beside the route
 stage's markers, after clearing the guides of every other net. On
 `route_r3` it kept every GDS wire but lost setup and left 329 router
 markers; on `route_r4` (run `eco_r4`) its route did not end clean either.
-It is therefore not part of `make signoff`.
+With repair it is therefore not part of `make signoff`; without repair it
+is the route fix stage above.
 
 Open items, each with its figure in `signoff/pending`:
 
