@@ -247,3 +247,23 @@ plan, and rows P1 onwards are faults found during the work.
      - The data registers load without the reset term.
      - placement record in runs/ (Placement at depth 2, After the beat
        reader change), +2.1 ps after placement repair
+   * - P6
+     - A register access that reaches the bridge in the first one or two
+       ``rclk`` cycles after ``prst_n`` falls is launched before the core's
+       reset has crossed into ``rclk``. The core never takes it, and when
+       the reset arrives the bridge acknowledges it with ``reg_rdata`` at
+       zero, so a write is lost and a read of ``ID`` returns zero, where
+       the specification has it wait and be performed after the reset.
+     - medium
+     - None in the frozen RTL. An RTL copy that has the core report each
+       taken access to ``rclk`` through one more synchronizer, and launches
+       an untaken access again after the reset, passed the case (100 of
+       100 accesses) and the bench runs ``registers``, ``resets``,
+       ``sweep``, ``modes`` and ``workload``; the other four sign-off runs
+       were not run on it.
+     - bench ``test=sweep`` with ``+prst_access`` (writes of
+       ``TABLE_DATA_LO`` read back after the reset and reads of ``ID``, at
+       each ``rclk`` edge of the window, both ``rclk`` phases and two reset
+       lengths), run by ``make reset-cases``. Listed miss
+       (``reset_cases``): 16 of 100 accesses are acknowledged and not
+       performed, all sampled 7 to 25 ``pclk`` edges after the fall.

@@ -964,6 +964,130 @@
         end
     endtask
 
+    // One access raised after prst_n falls. prst_n falls phase ns after an rclk edge, and the
+    // access is raised on the falling edge that follows edges more rising edges, so it is
+    // sampled on rising edge edges + 1 after the fall. With a phase above half a period the
+    // access sampled on the first edge was raised before prst_n fell.
+    task automatic access_against_prst_fall(bit write, realtime length, realtime phase, int edges,
+                                            ref string failures [$]);
+        logic [15:0] address;
+        logic [31:0] data;
+        logic [31:0] value;
+        logic [31:0] expected;
+        bit          completed;
+        bit          strict;
+        bit          legal;
+        realtime     fall;
+        realtime     rise;
+        realtime     raised;
+        realtime     sampled;
+        realtime     acknowledged;
+        longint      pclk_at_fall;
+        longint      pclk_at_sample;
+        string       kind;
+        string       order;
+        string       verdict;
+        string       where;
+        string       outcome;
+        address = write ? REG_TABLE_DATA_LO : REG_ID;
+        data = random.word() | 32'h1;
+
+        // Assert prst_n and raise the access
+        @(posedge rclk);
+        fork
+            begin
+                #(phase);
+                prst_n = 1'b0;
+                fall = $realtime;
+                pclk_at_fall = pclk_cycles;
+                #(length);
+                prst_n = 1'b1;
+                rise = $realtime;
+            end
+            begin
+                repeat (edges)
+                    @(posedge rclk);
+                fork
+                    u_registers.access(write, address, data, value, completed);
+                    begin
+                        @(u_registers.raised);
+                        raised = $realtime;
+                        @(posedge rclk);
+                        sampled = $realtime;
+                        pclk_at_sample = pclk_cycles;
+                        @(posedge reg_ack);
+                        acknowledged = $realtime;
+                    end
+                join
+            end
+        join
+        if (!completed)
+            bench_fail("sweep: an access raised against prst_n was not acknowledged");
+
+        // Read the write back once the core has left reset
+        if (write) begin
+            u_registers.read(REG_TABLE_DATA_LO, value);
+            table_low_model = value;
+        end
+
+        // An access that reaches the bridge after the third pclk edge of the reset must wait
+        // and be performed after it. Earlier ones may also end with zero, the reset value.
+        strict = raised > fall && pclk_at_sample - pclk_at_fall >= 3;
+        expected = write ? data : ID_VALUE;
+        legal = value === expected || (!strict && value === 32'h0);
+        if (strict && acknowledged < rise)
+            legal = 1'b0;
+
+        // Describe the case with string variables, since a choice between literals pads the shorter one
+        kind = "read";
+        if (write)
+            kind = "write";
+        order = "after";
+        if (raised < fall)
+            order = "before";
+        where = $sformatf("%s of %04h raised %0.2f ns %s prst_n fell, sampled on rclk edge %0d after the fall (%0.2f ns, %0d pclk edges), prst_n held %0.2f ns",
+                          kind, address, (raised > fall) ? raised - fall : fall - raised, order, edges + 1,
+                          sampled - fall, pclk_at_sample - pclk_at_fall, length);
+        order = "after";
+        if (acknowledged < rise)
+            order = "before";
+        outcome = $sformatf("reg_ack rose %0.2f ns after the fall, %s prst_n rose; the %s reads %08h, expected %08h",
+                            acknowledged - fall, order, kind, value, expected);
+        if (!strict)
+            outcome = {outcome, " or 0"};
+        verdict = "allowed";
+        if (!legal)
+            verdict = "not allowed";
+        note($sformatf("sweep: %s: %s: %s", verdict, where, outcome));
+        if (!legal)
+            failures.push_back($sformatf("%s: %s", where, outcome));
+    endtask
+
+    // Accesses raised in each rclk cycle from prst_n falling to a few cycles after it rises
+    task automatic access_after_prst_fall();
+        realtime lengths [2];
+        realtime phases [2] = '{3.3, 8.5};
+        string   failures [$];
+        int      cases;
+        note("sweep: register accesses raised after prst_n falls");
+        lengths[0] = 48.0 * pclk_period + 0.05;
+        lengths[1] = 12.0 * rclk_period;
+        cases = 0;
+        foreach (lengths[l])
+            foreach (phases[p])
+                for (int write = 1; write >= 0; write--)
+                    for (int edges = 0; edges < int'($ceil(lengths[l] / rclk_period)) + 4; edges++) begin
+                        access_against_prst_fall(write[0], lengths[l], phases[p], edges, failures);
+                        cases++;
+                    end
+        note($sformatf("sweep: %0d of %0d accesses raised against prst_n ended as the register port allows",
+                       cases - failures.size(), cases));
+        check_register_model("after accesses raised against prst_n");
+        if (failures.size() > 0)
+            bench_fail($sformatf("sweep: %0d of %0d accesses raised against prst_n were not performed after the reset; first: %s",
+                                 failures.size(), cases, failures[0]));
+    endtask
+
     // Joint reset from a random state, resets in each cycle of a crossing, overlapping resets
     task automatic test_sweep();
         logic [31:0] value;
@@ -1117,6 +1241,10 @@
             seeds[4] = value;
             check_register_model($sformatf("after prst_n in cycle %0d of an access", k));
         end
+
+        // Run only with +prst_access, because the frozen RTL fails it and the sign-off bench runs must pass
+        if ($test$plusargs("prst_access"))
+            access_after_prst_fall();
 
         // lrst_n in each lclk cycle of a beat crossing, with beats on the edges after it; zero seeds look up address 0 only
         note("sweep: lrst_n across a beat crossing");

@@ -20,16 +20,23 @@ CASES = [
     ("sweep", 8, "sweep: overlapping lrst_n and prst_n, enabled straight after prst_n"),
 ]
 
+# Name, test, seed, plusarg and step note of the cases with a plusarg of their own
+NAMED_CASES = [
+    ("prst_access", "sweep", 8, "+prst_access", "sweep: register accesses raised after prst_n falls"),
+]
 
-def run_case(bench, test, seed, step, period, folder, timeout):
+
+def run_case(bench, test, seed, step, period, folder, timeout, name=None, plusarg="+reset_cases"):
     """Run one case; return PASS, FAIL or ERROR, its BENCH line and a reason where one is known."""
+    name = name or test
+
     # Seed Verilator's unique X values with 1, as sign-off does for every bench run
     command = [str(bench), "+verilator+seed+1", f"+test={test}", f"+seed={seed}",
-               "+reset_cases", f"+period_ns={period}"]
-    print(f"{test}: running {' '.join(command)}", flush=True)
+               plusarg, f"+period_ns={period}"]
+    print(f"{name}: running {' '.join(command)}", flush=True)
     started = time.monotonic()
-    code, lines, expired = stream(command, folder / f"{test}.log", f"  [{test}] ", timeout)
-    print(f"{test}: finished in {time.monotonic() - started:.1f} s", flush=True)
+    code, lines, expired = stream(command, folder / f"{name}.log", f"  [{name}] ", timeout)
+    print(f"{name}: finished in {time.monotonic() - started:.1f} s", flush=True)
 
     # Judge the bench's own verdict
     verdicts = [line.strip() for line in lines if "BENCH PASS" in line or "BENCH FAIL" in line]
@@ -54,8 +61,8 @@ def run_case(bench, test, seed, step, period, folder, timeout):
 def main():
     parser = argparse.ArgumentParser(description="Run the reset cases that the frozen RTL fails.")
     parser.add_argument("--out", default=str(ROOT / "build" / "reset_cases"), help="build and result folder")
-    parser.add_argument("--cases", nargs="+", choices=[case[0] for case in CASES],
-                        default=[case[0] for case in CASES], help="cases to run")
+    parser.add_argument("--cases", nargs="+", choices=[case[0] for case in CASES + NAMED_CASES],
+                        default=[case[0] for case in CASES + NAMED_CASES], help="cases to run")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE",
                         help="use FILE in place of the design file with the same name")
     parser.add_argument("--threads", type=int, default=3, help="compile jobs")
@@ -105,6 +112,14 @@ def main():
         summary = " ".join(part for part in (status, verdict, f"({reason})" if reason else "") if part)
         rows.append((test, seed, status, summary))
         print(f"{test}: {summary}", flush=True)
+    for name, test, seed, plusarg, step in NAMED_CASES:
+        if name not in args.cases:
+            continue
+        status, verdict, reason = run_case(bench, test, seed, step, period, out, args.run_timeout,
+                                           name, plusarg)
+        summary = " ".join(part for part in (status, verdict, f"({reason})" if reason else "") if part)
+        rows.append((name, seed, status, summary))
+        print(f"{name}: {summary}", flush=True)
 
     # Write the results
     lines = [f"{test} seed {seed}: {summary}" for test, seed, _, summary in rows]
