@@ -11,15 +11,14 @@ ASAP7 and you place it four times on the capture-card ASIC, one instance per
 free for the VM cluster's SRAMs. :doc:`interface` defines what is seen at the
 ports and :doc:`plan` gives the implementation.
 
-Every layout figure below comes from run ``route_r4s``, the final routed
-layout of the frozen RTL (run ``route_r4`` after its threshold-voltage
-swaps, which changed no wire), unless it names ``route_r3``, whose pins,
-chains and placement it shares. That layout is not signed off. Setup, hold
-and slew meet inside the block, but the ``pclk`` insertion delay is
-372.3 ps at SS against the specification's 350 ps, one clock pin is
-0.017 ps over the clock slew limit at TT, and one routing marker stands at
-the notch edge. The run record Whole sign-off of the frozen RTL lists the
-open items.
+Every layout figure below comes from run ``release_1_0``, the release
+layout of the frozen RTL, built by one ``make signoff`` from a clean
+checkout, unless it names another run. Its pins, chains and placement are
+those of ``route_r3``. That layout is not signed off. Setup, hold and
+clock slew meet inside the block, but one data pin is 1.1 ps over the slew
+limit at SS and the ``pclk`` insertion delay is 378.0 ps at SS against the
+specification's 350 ps. The run record Release run from a clean checkout
+lists the open items.
 
 Outline and abstract
 --------------------
@@ -350,7 +349,7 @@ Clocks
 Each OCC adds a clock gate and a multiplexer between the pin and the
 register tree, and the insertion delay is counted from the pin through them
 to every flip-flop and SRAM clock pin. The table gives the plain arrivals
-(no derate, no uncertainty) of run ``route_r4s`` in the func mode. The capture
+(no derate, no uncertainty) of run ``release_1_0`` in the func mode. The capture
 mode gives the same figures. The mean arrival, from which the port budgets
 count, is measured by the sign-off timing midway between the early and late
 arrival under the 5% derates, over all registers except the SRAMs. The
@@ -368,16 +367,16 @@ specification allows 80 ps of skew and 350 ps of insertion delay, which
      - Mean arrival, ps
    * - ``lclk``
      - SS
-     - 242.1
+     - 241.2
      - 278.0
-     - 35.9
+     - 36.9
      - 260.5
    * - ``lclk``
      - TT
-     - 182.4
+     - 182.0
      - 212.2
-     - 29.8
-     - 194.9
+     - 30.2
+     - 194.8
    * - ``lclk``
      - FF
      - 150.7
@@ -386,25 +385,25 @@ specification allows 80 ps of skew and 350 ps of insertion delay, which
      - 160.5
    * - ``pclk``
      - SS
-     - 302.5
-     - 372.3
-     - 69.8
-     - 323.6
+     - 303.5
+     - 378.0
+     - 74.5
+     - 326.0
    * - ``pclk``
      - TT
-     - 228.1
-     - 294.9
-     - 66.8
-     - 247.3
+     - 229.1
+     - 298.4
+     - 69.4
+     - 249.6
    * - ``pclk``
      - FF
-     - 188.3
-     - 255.1
-     - 66.7
-     - 207.2
+     - 188.6
+     - 258.7
+     - 70.1
+     - 209.4
 
-The latest ``pclk`` sinks are SRAM clock pins, each behind a buffer of its
-own (the SRAM of bank 5 at SS).
+The latest ``pclk`` sink at SS is a request-store flop behind a split leaf
+buffer, and at TT and FF the SRAM of bank 5.
 
 Hand-off link
 ~~~~~~~~~~~~~
@@ -414,7 +413,7 @@ count from the moment the edge reaches the block's registers on average, not
 from the ``pclk`` pin. The VM cluster gets its full 300 ps for its side of
 the link only if the edge reaches its hand-off registers at that same
 moment, that is, later than at the block's ``pclk`` pin by the mean arrival
-of the table (323.6 ps at SS). Balance your tree to that point. Each
+of the table (326.0 ps at SS). Balance your tree to that point. Each
 picosecond by which the VM cluster's edge comes earlier is taken from its
 setup budget on ``ho_data`` and ``ho_valid`` and from the hold margin of
 ``ho_credit``, and each picosecond by which it comes later does the
@@ -424,6 +423,8 @@ for the MAC on the ingress, against the mean ``lclk`` arrival.
 The timing models show how much of the cycle the block itself uses at the
 pins. The figures below are relative to the ``pclk`` edge at the block's pin,
 with the outputs at a load of 5.76 fF, from the models of run ``route_r4s``.
+They were not measured again on the models of run ``release_1_0``, whose
+mean ``pclk`` arrival is 2.4 ps later at SS.
 
 .. list-table::
    :header-rows: 1
@@ -483,6 +484,12 @@ following.
 After ``scan_en`` falls, the chosen OCC launches on the sixth edge of its
 functional clock (at least 6.40 ns for ``lclk`` and 4.27 ns for ``pclk``) and
 captures one period later. The other domain holds.
+
+The two-pulse simulation of each OCC passes on the RTL (``make occ``) and
+on the OCC cells cut from the routed netlist of run ``release_1_0``, where
+the OCC gates are ICGx4 cells (``make occ-netlist``). Both give exactly 2
+pulses in every capture of the selected OCC and none in the other, for both
+values of ``test_capture_sel``.
 
 All flip-flops are on eight chains from ``scan_in[n]`` to ``scan_out[n]``,
 except the five flip-flops inside each OCC. ``scan_out`` is driven low in
@@ -611,7 +618,7 @@ The pins stop 1.071 um short of the die edges and M9 is the top metal of the
 block, so your grid reaches them from above, through V9 from straps on Pad.
 The abstract leaves Pad free over the whole block for that.
 
-The static IR drop of run ``route_r4s`` is 1.51% on ``VDD`` and 1.71% on
+The static IR drop of run ``release_1_0`` is 1.51% on ``VDD`` and 1.71% on
 ``VSS``, against the specification's 3% per rail. It was solved with ideal
 supplies at the M9 pins, at 0.7 V, with the power of the workload run at TT
 (112.3 mW), and the worst point is at the SRAM of bank 11 in the southeast

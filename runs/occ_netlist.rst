@@ -201,3 +201,11 @@ in every capture of the selected OCC and none in the other, for both values
 of ``test_capture_sel``, 50 ``lclk`` and 75 ``pclk`` pulses in 64 ns of
 functional operation, the launch at least 5.20 functional periods after
 ``scan_en`` fell and the switch to ``tclk`` at most 2.4 ns after it rose.
+
+On the routed netlist of run ``release_1_0`` (``make occ-netlist`` after
+the release run, with ``base`` pointing at that run's results) it passed
+in 18 s with the same figures: 2 pulses in every capture of the selected
+OCC and none in the other, for both selects, 50 ``lclk`` and 75 ``pclk``
+pulses in 64 ns of functional operation, the launch at least 5.20
+functional periods after ``scan_en`` fell and the switch to ``tclk`` at
+most 2.4 ns after it rose.

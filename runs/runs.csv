@@ -32,3 +32,4 @@ route_r4s,fill and GDS after the swaps,+0.2,0.0,+0.5,0,1,14058,"whole sign-off 2
 swap5,threshold-voltage swaps,+0.2,0.0,+0.4,,,,"flow/eco_swap.tcl with the clock-pin slew step at TT on route_r4: as r4swap, then clkload19 from SLVT to RVT took the worst clock pin at TT from 60.017 to 59.824 ps"
 swap6,threshold-voltage swaps,+5.9,0.0,+0.4,,,,"as swap5 with a 3 ps setup margin at SS: one cell sped up, setup +0.2 to +5.9 ps"
 fix4,route fix and swaps,+5.9,0.0,+0.5,0,0,14058,"route_r4 with the marker's one net routed again (13 min, 0 violations), then the committed swap stage, fill and GDS; signoff --only slack,electrical,clocks,routing,lvs: every measured item passes, FAIL only on two stale pending rows; clock-pin slew 59.824 ps at TT"
+release_1_0,whole make signoff from a clean checkout,+7.1,0.0,+0.2,0,0,14065,"8 threads, 3 h 18 min, commit 97a1d73 moved to 5d913f2 before the own checks; SIGNOFF OPEN, 27 passed, open: electrical (1 pin at 321.1 ps at SS); 5313 hold buffers at the tree, route fix 2 nets, 36 swaps; clock-pin slew 58.839 ps at TT; pclk insertion 378.0 ps at SS (own check open)"

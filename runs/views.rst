@@ -1,16 +1,21 @@
 Hand-off views
 ==============
 
-The hand-off views of run ``route_r4s`` were written from its routed
-database ``build/flow/results/asap7/pollock_pfe/base/6_final.odb`` and its
-``6_final.gds`` with ``make views`` on 2 threads, beside that run's sign-off.
-The build took about 12 minutes from 01:43 to 01:55, each session alone, and
-the read-back checks at its end passed, as they had for run ``route_r4``::
+The hand-off views of run ``release_1_0`` were written by the ``views``
+step of its ``make signoff``, from its routed database
+``build/flow/results/asap7/pollock_pfe/base/6_final.odb`` and its
+``6_final.gds``, on 2 threads and each session alone. The step took about
+9 minutes, from 06:04 to 06:13 UTC, and the read-back checks at its end
+passed, as they had for runs ``route_r4`` and ``route_r4s``::
 
    check_views: netlist has 334 ports
    check_views: abstract 304344 x 210060 dbu, 334 pins, 30 obstructions
    check_views: lef views pass
    check_views: liberty views pass
+
+Each Liberty view was written in a session that loaded only its own corner,
+from an SDC without ``set_driving_cell``. The file sizes below are those
+of this build.
 
 The abstract now has 30 obstructions, two on each of 15 layers, because Pad
 is left free for the chip's grid to reach the M9 supply pins, and the check
@@ -33,7 +38,7 @@ Files
      - Size
      - Content
    * - ``pollock_pfe.gds``
-     - 169.8 MB
+     - 170.0 MB
      - copy of ``6_final.gds``
    * - ``pollock_pfe.lef``
      - 53 kB
@@ -51,7 +56,7 @@ Files
      - 218.8 MB each
      - one OpenRCX extraction, copied for each corner
    * - ``pollock_pfe_{func,shift,capture}.sdc``
-     - 152, 125 and 163 kB
+     - 152, 125 and 161 kB
      - the mode constraints as written by OpenSTA
    * - ``pollock_pfe_scan_chains.txt``
      - 962 kB

@@ -10,19 +10,17 @@ is hardened flat in ASAP7 with OpenROAD-flow-scripts, on an L-shaped outline
 whose northeast notch holds the VM cluster's SRAMs, and is placed four times
 on the chip.
 
-![Routed pollock_pfe of run route_r4s, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
+![Routed pollock_pfe of run release_1_0, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
 
-The block is **not signed off**. The RTL is frozen at commit `bb541be`, and
-the final layout is run `route_r4s`: the routed database of run `route_r4`
-(flow files of commit `19853b3`, whose clock-tree repair still ran with the
-hold exception that this commit removed, `runs/hold_buffers.rst`) after the
-threshold-voltage swap stage of commit `4ce9a67` (`runs/eco.rst`). Its
-whole `signoff` run is in `runs/signoff.rst`. Setup, hold and data slew now
-meet in every mode and corner. Still open, each with its figure in
-`signoff/pending`: one clock pin 0.017 ps over the 60 ps slew limit at TT,
-one routing marker at the notch edge, the `pclk` insertion delay at SS
-(372.3 ps against 350 ps), and two reset cases that the frozen RTL fails.
-Release 1.0 has not been marked (see below).
+This is release 1.0, and the block is **not signed off**. The RTL is
+frozen at commit `bb541be`. The release layout is run `release_1_0`, one
+`make signoff` from a clean checkout at commit `5d913f2`
+(`runs/release.rst`), which read `SIGNOFF OPEN` with 27 checks passed.
+Setup, hold, clock slew, routing, DRC, LVS and IR drop meet in every mode
+and corner. Still open, each with its figure in `signoff/pending`: one data
+pin 1.1 ps over the 0.32 ns slew limit at SS, the `pclk` insertion delay
+at SS (378.0 ps against 350 ps), and three reset cases that the frozen RTL
+fails.
 
 The hand-off views (GDS, LEF with the notch and Pad left free, netlists,
 Liberty and SPEF for SS, TT and FF, the SDC of each mode and the scan chain
@@ -31,28 +29,28 @@ integration notes for the chip team are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are those of run `route_r4s` unless the row says otherwise.
+Figures are those of run `release_1_0` (commit `5d913f2`, `runs/release.rst`) unless the row says otherwise.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | `signoff` bench |
 | Beats lost on random payload | 0 | 0 | `signoff` bench |
 | Line rate at every reorder depth | 1.5 cycles per beat, no loss, depths 2 to 8 | 1.500 and 0 lost at depths 2, 4 and 8 (6,583 beats each) | `make depth` (RTL) |
-| Setup at SS, every mode | slack of 0 or more | met: +0.2 ps in func and capture, +220.8 ps in shift | `signoff` slack |
-| Hold at SS and FF, every mode | slack of 0 or more | met: +0.5 ps at FF in shift and +0.8 ps in func and capture (-3.4 ps before the swap stage); +18.1 ps at SS | `signoff` slack |
+| Setup at SS, every mode | slack of 0 or more | met: +7.1 ps in func and capture, +223.5 ps in shift | `signoff` slack |
+| Hold at SS and FF, every mode | slack of 0 or more | met: +0.18 ps at FF in shift and +0.29 ps in func and capture (-3.6 ps before the swap stage); +14.1 ps at SS | `signoff` slack |
 | Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles | `make latency` (RTL) |
-| Skew within `lclk` and `pclk` | 80 ps | `pclk` 69.8 ps and `lclk` 35.9 ps at SS, at most 69.8 ps at any corner | `make own-checks` |
-| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 372.3 ps at SS; met at TT (294.9 ps) and FF; `lclk` 278.0 ps at SS | `make own-checks` |
-| Clock-pin slew at TT | 60 ps | missed: 60.017 ps on 1 of 10,844 pins | `signoff` clocks |
-| Data slew | 0.32 ns | met at every corner (9 pins over at SS before the swap stage) | `signoff` electrical |
-| Routing | no overflow, no violation | 0 overflow; 1 marker after detailed routing (M6 spacing to the notch obstruction) | `signoff` routing |
+| Skew within `lclk` and `pclk` | 80 ps | `pclk` 74.5 ps and `lclk` 36.9 ps at SS, at most 74.5 ps at any corner | `make own-checks` |
+| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 378.0 ps at SS; met at TT (298.4 ps) and FF (258.7 ps); `lclk` 278.0 ps at SS | `make own-checks` |
+| Clock-pin slew at TT | 60 ps | met: 58.839 ps on the worst of 10,844 pins | `signoff` clocks |
+| Data slew | 0.32 ns | missed: 1 pin at 321.1 ps at SS (9 before the swap stage); met at TT and FF | `signoff` electrical |
+| Routing | no overflow, no violation | 0 overflow; no marker (1 after detailed routing, cleared by the route fix) | `signoff` routing |
 | DRC and LVS | clean | pass | `signoff` drc, lvs |
 | Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir |
 | Starting utilization over the L | 48% | 48.1% | `scripts/check_floorplan.py` |
-| SLVT share of cells | at most 32% | 13.1% of logic cells (12.1% of all standard cells) | `scripts/check_cells.py` |
+| SLVT share of cells | at most 32% | 13.1% of logic cells (12.0% of all standard cells) | `scripts/check_cells.py` |
 | Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass | `make own-checks` |
 | OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL and on the OCC cells of the routed netlist | `make occ`, `make occ-netlist` |
-| Resets | as `doc/interface.rst` states | missed in 2 cases (a table write met by `prst_n`, a start after overlapping resets) | `make reset-cases` (RTL) |
+| Resets | as `doc/interface.rst` states | missed in 3 cases (a table write met by `prst_n`, a start after overlapping resets, a register access as `prst_n` falls) | `make reset-cases` (RTL) |
 | Size | 100,000 cells planned by the limits | 84,515 cells, buffers and ties aside | `signoff` size |
 | Mutants | 85% of 30, 70% of 20 in control | pass, three survivors | `signoff` mutants |
 | Coverage | 90% of lines and branches | pass | `signoff` coverage |
@@ -139,13 +137,12 @@ sign-off run shared the machine; a clean clone of commit `97a1d73` took
 
 ## Sign-off and open items
 
-`make signoff` runs the whole chain on 8 threads: about 35 minutes to
-placement, 12 for the clock trees, 30 for global routing with its repair
-margins, 50 for detailed routing, 6 for the threshold-voltage swaps and 8
-for fill and GDS, then the hand-off views, the project's own checks and
-about 37 minutes of `signoff run`. It has not been run as one command from
-a clean checkout: run `route_r4s` ran stage by stage from the placed
-database of `route_r3`. The project's own
+`make signoff` runs the whole chain on 8 threads. From a clean checkout
+(run `release_1_0`) it took 3 h 18 min: 14 minutes to placement, 10 for
+the clock trees, 27 for global routing with its repair margins, 68 for
+detailed routing, 18 for the route fix, 6 for the threshold-voltage swaps
+and 6 for fill and GDS, then 9 for the hand-off views, 12 for the
+project's own checks and 26 for `signoff run`. The project's own
 checks (`make own-checks`) cover the targets that `signoff` does not
 measure. Each exits 1 on a missed target, and a miss passes only while
 `signoff/pending` lists its key (`scan_shift`, `reset_xcheck`,
@@ -194,20 +191,25 @@ is the route fix stage above.
 
 Open items, each with its figure in `signoff/pending`:
 
-- Clock slew at TT: one pin at 60.017 ps against 60 ps. The split leaves
-  took the other 643 pins of `route_r3` under the limit.
-- Routing: one M6 marker where a net passes within spacing of the notch
-  obstruction.
-- The `pclk` tree misses the insertion target at SS (372.3 ps against
-  350 ps, key `clock_tree`). Every segment ahead of the leaves is within a
-  few picoseconds of its budget, and the SRAM buffers and their wires take
-  90.5 ps against 55 ps, so the SRAMs arrive last.
-- Two reset cases fail on the frozen RTL (`make reset-cases`, key
+- Data slew at SS: `_112632_/A` at 321.1 ps against 320 ps, an RVT
+  `INVx1` at the end of a 92 um net from an `AND4x1` that is already SLVT.
+  No swap reaches it, and a buffer on the net needs the routed-database
+  ECO with repair, which does not yet route clean.
+- The `pclk` tree misses the insertion target at SS (378.0 ps against
+  350 ps, key `clock_tree`). The latest sink is a request-store flop
+  behind a split leaf buffer whose wire takes 92.4 ps; in `route_r4s` it
+  was an SRAM behind its own buffer. Four tree designs, `cts4` to `cts7`
+  (`runs/clock_trees.rst`), missed the target.
+- Three reset cases fail on the frozen RTL (`make reset-cases`, key
   `reset_cases`): a `TABLE_DATA_HI` write met by `prst_n` alone can land in
   row 0 of its bank, because the table bank's pending write and grant
-  registers are not reset, and after overlapping resets with `lrst_n`
-  released last a start on the fifth `lclk` edge is lost. Both need an RTL
-  change, which after RTL freeze is an ECO.
+  registers are not reset; after overlapping resets with `lrst_n`
+  released last a start on the fifth `lclk` edge is lost; and a register
+  access raised in the first one or two `rclk` cycles after `prst_n` falls
+  is acknowledged with zero data and not performed, because the bridge
+  launches it before the core's reset has crossed into `rclk` (design
+  review row P6). Each needs an RTL change, which after RTL freeze is an
+  ECO.
 - Three mutants survive the bench, each because the specification leaves
   its effect invisible at the ports: a bank's service order between slots
   (stated as free), a FIFO clock gate's test enable (flip-flop contents
@@ -219,6 +221,11 @@ Open items, each with its figure in `signoff/pending`:
 
 ## Release 1.0
 
-Release 1.0 is not marked. Its condition is a `make signoff` run from a
-clean checkout, which has not been made, and the block is not signed off:
-the open items above stand, with the best routed database, run `route_r4s`.
+Release 1.0 rests on commit `5d913f2` and run `release_1_0`, one `make
+signoff` from a clean checkout (`runs/release.rst`). The clone began at
+commit `97a1d73` and was moved to `5d913f2` after its GDS was written and
+before its own checks, and no file that a layout or view stage reads
+differs between the two. Its verdict is `SIGNOFF OPEN`, so the block is not
+signed off: the three open items above stand, and the hand-off views are
+those of that run. `signoff run --release` was not run, because its bars
+allow no open item.
