@@ -1,6 +1,7 @@
 # Routed-database ECO
 # With PFE_ECO_REPAIR = 0 the stage repairs nothing and only routes again
-# the nets beside the route stage's markers. PFE_ECO_INPUT and PFE_ECO_STEM
+# the nets beside the route stage's markers, and with PFE_ECO_REPAIR =
+# design it repairs slew and capacitance only. PFE_ECO_INPUT and PFE_ECO_STEM
 # name the database that it starts from and the stem of what it writes.
 
 if {![info exists ::env(PFE_ECO_REPAIR)]} {
@@ -55,7 +56,7 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
 global_route -start_incremental
 
-if {$::env(PFE_ECO_REPAIR)} {
+if {$::env(PFE_ECO_REPAIR) ne "0"} {
     # Repair slew and capacitance, then setup, then hold
     # A net that the repair changes loses its extracted parasitics, and without
     # a source for new ones it is timed on wire-load models (EST-0027), which
@@ -68,9 +69,11 @@ if {$::env(PFE_ECO_REPAIR)} {
     repair_design_helper
 
     # Keep 10 ps of setup for the detailed wires of the changed nets
-    set ::env(SETUP_SLACK_MARGIN) 10
-    repair_timing_helper -setup
-    repair_timing_helper -hold
+    if {$::env(PFE_ECO_REPAIR) ne "design"} {
+        set ::env(SETUP_SLACK_MARGIN) 10
+        repair_timing_helper -setup
+        repair_timing_helper -hold
+    }
     pfe_report repaired
 
     # Legalize only new and resized cells
@@ -128,7 +131,10 @@ foreach net [$block getNets] {
 # Add the nets that the route stage left with violations
 # Its last markers name the nets beside them, and those nets are routed
 # again with the changed ones.
-set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![info exists ::env(PFE_ECO_MARKERS)]} {
+    set ::env(PFE_ECO_MARKERS) 5_route_drc.rpt
+}
+set route_report $::env(REPORTS_DIR)/$::env(PFE_ECO_MARKERS)
 if {![file exists $route_report]} {
     error "eco: $route_report is missing"
 }
@@ -181,36 +187,42 @@ proc pfe_keep_unrouted_guides {} {
 set rerouted [pfe_keep_unrouted_guides]
 puts "eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets touched"
 
-# Route the touched nets in detail
-set route_args {}
-append_env_var route_args dbProcessNode -db_process_node 1
-append_env_var route_args OR_SEED -or_seed 1
-append_env_var route_args OR_K -or_k 1
-append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
-append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
-append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
-append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
-append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+# Leave the routing as it was when no net changed
 set drc_report $::env(REPORTS_DIR)/${stem}_drc.rpt
-lappend route_args -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-detailed_route {*}$route_args
-
-# Repair antennas as the route stage does
-set antenna_rounds 0
-while {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
-    repair_antennas
-    incr rerouted [pfe_keep_unrouted_guides]
+if {[dict size $touched] == 0} {
+    close [open $drc_report w]
+    puts "eco: no net changed, no routing"
+} else {
+    # Route the touched nets in detail
+    set route_args {}
+    append_env_var route_args dbProcessNode -db_process_node 1
+    append_env_var route_args OR_SEED -or_seed 1
+    append_env_var route_args OR_K -or_k 1
+    append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+    append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+    append_env_var route_args DISABLE_VIA_GEN -disable_via_gen 0
+    append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
+    append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+    lappend route_args -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
     detailed_route {*}$route_args
-    incr antenna_rounds
+
+    # Repair antennas as the route stage does
+    set antenna_rounds 0
+    while {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
+        repair_antennas
+        incr rerouted [pfe_keep_unrouted_guides]
+        detailed_route {*}$route_args
+        incr antenna_rounds
+    }
+    check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
+    if {![design_is_routed -verbose]} {
+        error "eco: the design has unrouted nets"
+    }
+    set drc_file [open $drc_report]
+    set violations [regexp -all -line {^violation type} [read $drc_file]]
+    close $drc_file
+    puts "eco: $rerouted nets routed, $violations routing violations, $antenna_rounds antenna rounds"
 }
-check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log
-if {![design_is_routed -verbose]} {
-    error "eco: the design has unrouted nets"
-}
-set drc_file [open $drc_report]
-set violations [regexp -all -line {^violation type} [read $drc_file]]
-close $drc_file
-puts "eco: $rerouted nets routed, $violations routing violations, $antenna_rounds antenna rounds"
 
 # Fill again and join the supplies
 filler_placement $::env(FILL_CELLS)

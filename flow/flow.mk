@@ -28,7 +28,7 @@ PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)') $(PFE_ORFS_ARGS)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image flow-final-image ci-place ci-global-checks ci-legal-checks ci-early \
-	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-route-fix flow-eco flow-eco-swap flow-finish
+	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-route-fix flow-eco flow-eco-swap flow-eco-slew flow-finish
 
 $(PFE_BUILD)/floorplan.mk: $(PFE_ROOT)/flow/floorplan.py
 	@mkdir -p $(PFE_BUILD)
@@ -143,6 +143,7 @@ flow-route-fix: $(PFE_BUILD)/floorplan.mk
 			PFE_ECO_REPAIR=0 PFE_ECO_STEM=5_4_fix; \
 	else \
 		cp $(PFE_RESULTS)/5_3_fillcell.odb $(PFE_RESULTS)/5_4_fix.odb; \
+		cp $(PFE_REPORTS)/5_route_drc.rpt $(PFE_REPORTS)/5_4_fix_drc.rpt; \
 	fi
 
 # Threshold-voltage swaps on the routed database
@@ -152,6 +153,16 @@ flow-eco-swap: $(PFE_BUILD)/floorplan.mk
 	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco_swap.tcl RUN_LOG_NAME_STEM=5_4_swap PFE_SWAP_INPUT=5_4_fix.odb
 	cp $(PFE_RESULTS)/5_4_swap.odb $(PFE_RESULTS)/5_route.odb
 	cp $(PFE_RESULTS)/5_4_swap.sdc $(PFE_RESULTS)/5_route.sdc
+
+# Buffer the slew misses that no swap reaches
+# The routed-database ECO repairs slew and capacitance only, on the swapped
+# database, and routes the changed nets. Where nothing is over a limit, it
+# changes nothing and routes nothing.
+flow-eco-slew: $(PFE_BUILD)/floorplan.mk
+	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_slew \
+		PFE_ECO_REPAIR=design PFE_ECO_INPUT=5_route.odb PFE_ECO_STEM=5_4_slew PFE_ECO_MARKERS=5_4_fix_drc.rpt
+	cp $(PFE_RESULTS)/5_4_slew.odb $(PFE_RESULTS)/5_route.odb
+	cp $(PFE_RESULTS)/5_4_slew.sdc $(PFE_RESULTS)/5_route.sdc
 
 # Fill, final report and GDS
 flow-finish: $(PFE_BUILD)/floorplan.mk
