@@ -249,6 +249,82 @@ pending row ...: remove the row``); every measured item of the five
 groups passed. The whole chain, from a clean checkout, is the release run
 (``runs/release.rst``).
 
+Slew ECO on the release database (run ``eco_rel``)
+--------------------------------------------------
+
+The release run ``release_1_0`` (``runs/release.rst``) ended with one data
+pin over the slew limit at SS, ``_112632_/A`` at 321.1 ps, behind an
+``AND4x1`` that is already SLVT and 92 um of wire, which no swap reaches.
+The routed-database ECO gained a mode that repairs slew and capacitance
+only (``PFE_ECO_REPAIR = design``), and it ran on a copy of the release
+run's final routed database (flow variant ``eco_rel``, 8 threads)::
+
+   eco: before, slow setup 7.1 ps, hold 14.1 ps
+   eco: before, fast setup 317.2 ps, hold 0.1 ps
+   eco: before, 1 slew and 0 capacitance violations
+   [INFO RSZ-0034] Found 1 slew violations.
+   [INFO RSZ-0038] Inserted 1 buffers in 1 nets.
+   eco: 1 cells added, 0 resized or moved, 0 removed, 2 nets touched
+   [INFO DRT-0199]   Number of violations = 63.     (0th iteration)
+   [INFO DRT-0199]   Number of violations = 0.      (3rd)
+   [INFO DRT-0267] cpu time = 01:00:23, elapsed time = 00:08:36, memory = 21626.53 (MB), peak = 22766.05 (MB)
+   eco: 2 nets routed, 0 routing violations, 0 antenna rounds
+   eco: after, slow setup 7.1 ps, hold 14.1 ps
+   eco: after, fast setup 317.2 ps, hold 0.0 ps
+   eco: after, 0 slew and 0 capacitance violations
+
+The stage (``flow-eco-slew``) now follows the swaps in ``make signoff``,
+and where nothing is over a limit it changes nothing and routes nothing.
+The finished ``eco_rel`` was judged by a whole ``signoff run``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``release_1_0``
+     - ``eco_rel``
+   * - setup at SS
+     - +7.1 ps
+     - +7.1 ps
+   * - hold at FF (shift; func and capture)
+     - +0.18 ps; +0.29 ps
+     - +0.14 ps; +0.22 ps
+   * - data slew at SS
+     - 1 pin, 321.1 ps
+     - 0 pins; worst 317.1 ps
+   * - clock-pin slew at TT
+     - 58.839 ps
+     - 58.849 ps
+   * - router markers
+     - 0
+     - 0
+   * - cell area
+     - 14,065.5 um2
+     - 14,065.6 um2
+
+Every measured item of every check passed. The first whole run read
+SIGNOFF FAIL with 28 checks passed, only because the electrical pending row
+of the release was still listed (``nothing fails under the pending row
+pollock_pfe:electrical:slew/*: remove the row``). With the row removed, a
+second whole run (-j 12) read:
+
+::
+
+   SIGNOFF PASS pollock_pfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+This is the sign-off command's verdict on the ``eco_rel`` database. The
+block is still not signed off, because two of the project's own checks
+miss their targets (``clock_tree`` and ``reset_cases``), and because the
+stage has not yet run in a ``make signoff`` from a clean checkout.
+
+A run of the same stage on ``eco_rel``'s own result (flow variant
+``eco_rel2``, 4 threads), where nothing is over a limit, printed ``eco: no
+net changed, no routing`` and left the figures as they were.
+
+The project's own ``clock_tree`` and ``reset_cases`` checks were not run
+again on ``eco_rel``. Its clock tree is that of ``release_1_0``, whose
+``clock_tree`` figures stand, and ``reset_cases`` runs on the RTL.
+
 What was not checked
 --------------------
 

@@ -33,3 +33,5 @@ swap5,threshold-voltage swaps,+0.2,0.0,+0.4,,,,"flow/eco_swap.tcl with the clock
 swap6,threshold-voltage swaps,+5.9,0.0,+0.4,,,,"as swap5 with a 3 ps setup margin at SS: one cell sped up, setup +0.2 to +5.9 ps"
 fix4,route fix and swaps,+5.9,0.0,+0.5,0,0,14058,"route_r4 with the marker's one net routed again (13 min, 0 violations), then the committed swap stage, fill and GDS; signoff --only slack,electrical,clocks,routing,lvs: every measured item passes, FAIL only on two stale pending rows; clock-pin slew 59.824 ps at TT"
 release_1_0,whole make signoff from a clean checkout,+7.1,0.0,+0.2,0,0,14065,"8 threads, 3 h 18 min, commit 97a1d73 moved to 5d913f2 before the own checks; SIGNOFF OPEN, 27 passed, open: electrical (1 pin at 321.1 ps at SS); 5313 hold buffers at the tree, route fix 2 nets, 36 swaps; clock-pin slew 58.839 ps at TT; pclk insertion 378.0 ps at SS (own check open)"
+eco_rel,slew ECO on the release database,+7.1,0.0,+0.1,0,0,14066,"flow/eco.tcl with PFE_ECO_REPAIR=design on release_1_0's routed database: 1 buffer, 2 nets routed in 8.6 min with 0 violations; fill, GDS and whole sign-off: every measured item passes, data slew worst 317.1 ps at SS, hold +0.14 ps at FF"
+eco_rel2,slew ECO with nothing to repair,+7.1,0.0,+0.0,,,,"the same stage on eco_rel's result: 0 nets touched, no routing"

@@ -17,10 +17,13 @@ frozen at commit `bb541be`. The release layout is run `release_1_0`, one
 `make signoff` from a clean checkout at commit `5d913f2`
 (`runs/release.rst`), which read `SIGNOFF OPEN` with 27 checks passed.
 Setup, hold, clock slew, routing, DRC, LVS and IR drop meet in every mode
-and corner. Still open, each with its figure in `signoff/pending`: one data
-pin 1.1 ps over the 0.32 ns slew limit at SS, the `pclk` insertion delay
-at SS (378.0 ps against 350 ps), and three reset cases that the frozen RTL
-fails.
+and corner. One data pin was 1.1 ps over the 0.32 ns slew limit at SS. The
+slew ECO that followed the release, on a copy of its database (run
+`eco_rel`, `runs/eco.rst`), buffered that pin, and a whole `signoff run` of that
+database reads `SIGNOFF PASS` with 29 checks passed. The
+project's own checks still miss two targets, each with its figure in
+`signoff/pending`: the `pclk` insertion delay at SS (378.0 ps against
+350 ps) and three reset cases that the frozen RTL fails.
 
 The hand-off views (GDS, LEF with the notch and Pad left free, netlists,
 Liberty and SPEF for SS, TT and FF, the SDC of each mode and the scan chain
@@ -42,7 +45,7 @@ Figures are those of run `release_1_0` (commit `5d913f2`, `runs/release.rst`) un
 | Skew within `lclk` and `pclk` | 80 ps | `pclk` 74.5 ps and `lclk` 36.9 ps at SS, at most 74.5 ps at any corner | `make own-checks` |
 | Insertion delay, pin through OCC | 350 ps | missed: `pclk` 378.0 ps at SS; met at TT (298.4 ps) and FF (258.7 ps); `lclk` 278.0 ps at SS | `make own-checks` |
 | Clock-pin slew at TT | 60 ps | met: 58.839 ps on the worst of 10,844 pins | `signoff` clocks |
-| Data slew | 0.32 ns | missed: 1 pin at 321.1 ps at SS (9 before the swap stage); met at TT and FF | `signoff` electrical |
+| Data slew | 0.32 ns | missed: 1 pin at 321.1 ps at SS (9 before the swap stage), met at TT and FF; met in run `eco_rel` (317.1 ps at SS) | `signoff` electrical |
 | Routing | no overflow, no violation | 0 overflow; no marker (1 after detailed routing, cleared by the route fix) | `signoff` routing |
 | DRC and LVS | clean | pass | `signoff` drc, lvs |
 | Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir |
@@ -177,6 +180,11 @@ The flow's stages after placement are these:
   loads the typical libraries, the tree's dummy loads step to the flavour
   with the least input capacitance. A swap stays only while setup and hold
   hold.
+- Slew ECO (`flow-eco-slew`, `runs/eco.rst`): the routed-database ECO,
+  repairing slew and capacitance only, buffers the slew misses that no swap
+  reaches and routes only the changed nets. It joined the chain after run
+  `release_1_0`, whose one remaining slew pin it took under the limit with
+  one buffer on a copy of that run's database (run `eco_rel`).
 - Fill and GDS.
 
 The routed-database ECO (`make -f flow/flow.mk flow-eco`, `flow/eco.tcl`,
@@ -191,10 +199,6 @@ is the route fix stage above.
 
 Open items, each with its figure in `signoff/pending`:
 
-- Data slew at SS: `_112632_/A` at 321.1 ps against 320 ps, an RVT
-  `INVx1` at the end of a 92 um net from an `AND4x1` that is already SLVT.
-  No swap reaches it, and a buffer on the net needs the routed-database
-  ECO with repair, which does not yet route clean.
 - The `pclk` tree misses the insertion target at SS (378.0 ps against
   350 ps, key `clock_tree`). The latest sink is a request-store flop
   behind a split leaf buffer whose wire takes 92.4 ps; in `route_r4s` it
@@ -226,6 +230,9 @@ signoff` from a clean checkout (`runs/release.rst`). The clone began at
 commit `97a1d73` and was moved to `5d913f2` after its GDS was written and
 before its own checks, and no file that a layout or view stage reads
 differs between the two. Its verdict is `SIGNOFF OPEN`, so the block is not
-signed off: the three open items above stand, and the hand-off views are
-those of that run. `signoff run --release` was not run, because its bars
-allow no open item.
+signed off, and the hand-off views are those of that run. Its one open
+sign-off item, the data-slew pin, is closed in run `eco_rel` by the slew
+ECO, which joined `make signoff` after the release and has not yet run in
+a clean checkout. The two missed targets of the project's own checks stand
+in both runs. `signoff run --release` was not run, because the block has
+open items.
