@@ -226,7 +226,8 @@ Open items, each with its figure in `signoff/pending`:
 ## Release 1.0
 
 Release 1.0 rests on commit `5d913f2` and run `release_1_0`, one `make
-signoff` from a clean checkout (`runs/release.rst`). The clone began at
+signoff` from a clean checkout (`runs/release.rst`). The git tag
+`release-1.0` marks commit `5c2b07a`, which recorded it. The clone began at
 commit `97a1d73` and was moved to `5d913f2` after its GDS was written and
 before its own checks, and no file that a layout or view stage reads
 differs between the two. Its verdict is `SIGNOFF OPEN`, so the block is not
