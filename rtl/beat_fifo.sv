@@ -28,6 +28,7 @@ module beat_fifo #(
     logic [POINTER_BITS-1:0] write_gray_seen;
     logic [POINTER_BITS-1:0] read_gray_seen;
     logic                    zero_request;
+    logic                    request_seen;
     logic                    zero_ack;
     logic                    ack_seen;
     logic                    lrst_seen;
@@ -52,7 +53,7 @@ module beat_fifo #(
         .clk (lclk),
         .rst (1'b0),
         .d   (zero_request),
-        .q   (zeroing)
+        .q   (request_seen)
     );
 
     sync_2ff u_ack_sync (
@@ -90,14 +91,22 @@ module beat_fifo #(
     // Acknowledge the zero request one cycle after it is seen. The
     // acknowledge is held low during lrst so that four-state simulation
     // resolves the handshake loop. A request in flight then completes after
-    // lrst ends, with the write pointer held at zero until it does.
+    // lrst ends.
     always_ff @(posedge lclk) begin
         if (lrst) begin
             zero_ack <= 1'b0;
         end else begin
-            zero_ack <= zeroing;
+            zero_ack <= request_seen;
         end
     end
+
+    // Zero the write pointer until the acknowledge rises
+    // The ingress then takes beats again from the first edge after lrst,
+    // while the acknowledge is still crossing, and the read side leaves them
+    // in the FIFO until the handshake ends. An lrst that returns before the
+    // request falls zeroes the pointer again on the same edge that drops the
+    // acknowledge, so both changes cross to pclk together.
+    assign zeroing = request_seen & (lrst | ~zero_ack);
 
     // Storage, one clock gate per entry
     logic [159:0] storage [DEPTH];
@@ -127,7 +136,17 @@ module beat_fifo #(
         zero_request <= ~ack_seen & (zero_request | (prst & lrst_seen));
     end
 
-    assign flushing = zero_request | ack_seen;
+    // Hold the flush for three cycles after the acknowledge falls
+    // A second zeroing of the write pointer and of the drop count crosses
+    // with the falling acknowledge but can resolve one cycle later, and the
+    // drop count takes two more registers to reach its output.
+    logic [2:0] ack_tail;
+
+    always_ff @(posedge pclk) begin
+        ack_tail <= {ack_tail[1:0], ack_seen};
+    end
+
+    assign flushing = zero_request | ack_seen | (|ack_tail);
 
     // Read pointer
     logic [POINTER_BITS-1:0] read_binary;

@@ -132,6 +132,7 @@ module conflict_window #(
             .SLOT_BITS (SLOT_BITS)
         ) u_table_bank (
             .pclk            (pclk),
+            .prst            (prst),
             .issue_select    (issue_select),
             .slot_used       (slot_used),
             .request_lanes   (bank_lanes[16*bank +: 16]),

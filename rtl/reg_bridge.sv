@@ -27,6 +27,8 @@ module reg_bridge (
     logic        acknowledge_sync;
     logic        core_reset;
     logic        core_reset_sync;
+    logic        taken;
+    logic        taken_sync;
     logic        hold_write;
     logic [15:0] hold_address;
     logic [31:0] hold_wdata;
@@ -50,19 +52,30 @@ module reg_bridge (
         .q   (core_reset_sync)
     );
 
+    sync_2ff u_taken_sync (
+        .clk (rclk),
+        .rst (1'b0),
+        .d   (taken),
+        .q   (taken_sync)
+    );
+
     // Launch a request and finish it on the acknowledge or a core reset
+    // A request that the core had not taken when its reset was seen is
+    // withdrawn instead, and launched again once the core is out of reset.
     logic launch;
     logic finish;
+    logic withdraw;
 
     assign launch = reg_req & ~request & ~reg_ack & ~acknowledge_sync & ~core_reset_sync;
-    assign finish = request & (acknowledge_sync | core_reset_sync);
+    assign finish = request & (acknowledge_sync | (core_reset_sync & taken_sync));
+    assign withdraw = request & core_reset_sync & ~taken_sync & ~acknowledge_sync;
 
     always_ff @(posedge rclk) begin
         if (rrst) begin
             request <= 1'b0;
             reg_ack <= 1'b0;
         end else begin
-            request <= launch | (request & ~finish);
+            request <= launch | (request & ~finish & ~withdraw);
             reg_ack <= finish | (reg_ack & reg_req);
         end
     end
@@ -121,6 +134,11 @@ module reg_bridge (
             access_valid <= take | (access_valid & ~access_done);
             acknowledge <= (access_done & ~armed) | (acknowledge & request_sync);
         end
+    end
+
+    // Mark a taken request until it falls, through the core reset
+    always_ff @(posedge pclk) begin
+        taken <= (take | taken) & request_sync;
     end
 
     // Copy the holding register when the request is taken

@@ -5,6 +5,7 @@ module table_bank #(
     parameter int SLOT_BITS = 4
 ) (
     input  logic                   pclk,
+    input  logic                   prst,
     input  logic [SLOTS-1:0]       issue_select,
     input  logic [SLOTS-1:0]       slot_used,
     input  logic [15:0]            request_lanes,
@@ -54,7 +55,10 @@ module table_bank #(
 
     // Hold a table access for one pick cycle
     always_ff @(posedge pclk) begin
-        table_pending <= table_load;
+        if (prst)
+            table_pending <= 1'b0;
+        else
+            table_pending <= table_load;
     end
 
     bank_pick #(
@@ -75,7 +79,10 @@ module table_bank #(
     // Grant registers
     always_ff @(posedge pclk) begin
         grant_valid <= pick_valid;
-        grant_table <= table_pending;
+        if (prst)
+            grant_table <= 1'b0;
+        else
+            grant_table <= table_pending;
         grant_slot <= pick_slot;
         grant_lane <= pick_lane;
     end

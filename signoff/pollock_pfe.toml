@@ -145,6 +145,12 @@ from = ["u_reg_bridge.core_reset"]
 to = ["u_reg_bridge.u_core_reset_sync.first_stage"]
 reason = "The registered pclk reset, a level that ends an access abandoned by a core reset."
 
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reg_bridge.taken"]
+to = ["u_reg_bridge.u_taken_sync.first_stage"]
+reason = "Level that marks a request taken by the core, held until the request falls. It tells an access to finish from one to launch again when the core reset is seen."
+
 # Qualified data
 
 [[crossing]]
