@@ -39,7 +39,7 @@ latency:
 depth:
 	python3 tests/depth/run_depth.py --out build/depth
 
-# Reset cases that the frozen RTL fails
+# Reset cases of the bench, one run each
 reset-cases:
 	python3 tests/reset_cases/run_reset_cases.py --out build/reset_cases
 

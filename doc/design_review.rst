@@ -131,15 +131,15 @@ plan, and rows P1 onwards are faults found during the work.
      - The core's reset is synchronized into ``rclk``. An access in flight
        is acknowledged and takes effect once or not at all, none starts
        while the core is in reset, and the core acts only on a request
-       that it has seen low since its reset.
+       that it has seen low since its reset. The table bank's pending write
+       and grant registers are cleared by the core reset, which the RTL of
+       commit ``bb541be`` left out, so that at 2 of the 32 points below the
+       write reached the SRAM as row 0 with zero data.
      - bench ``test=sweep``, ``prst_n`` in each ``rclk`` cycle of an access
        (acknowledge and seed value); ``test=resets``, its last step, which
        asserts ``prst_n`` alone at 32 points of a ``TABLE_DATA_HI`` write
-       and runs only with ``+reset_cases`` in ``make reset-cases``. Listed
-       miss (``reset_cases``): that step fails on the frozen RTL. The target word is
-       never torn, but at 2 of the 32 points the write reaches the SRAM as
-       row 0 with zero data, because the table bank's pending write and
-       grant registers are not reset.
+       (the target word is taken whole by 29 writes and untouched by the
+       other 3, and row 0 is not written)
    * - D2
      - Software loads the table while disabled and enables in the middle
        of a packet. Whether disable stalls or discards, and where the byte
@@ -157,15 +157,26 @@ plan, and rows P1 onwards are faults found during the work.
        five stale entries are read as new beats.
      - high
      - The pointers are zeroed by a handshake that the ``pclk`` side starts,
-       so both are zeroed or neither.
-     - bench ``test=sweep``, its last step, which overlaps the resets by 1
-       and 8 ns in both orders and enables the block as the core leaves
-       reset, run only with ``+reset_cases`` in ``make reset-cases``. No
-       stale beat was seen. Listed miss (``reset_cases``): the step fails on the
-       frozen RTL, because with ``lrst_n`` released last a start on the
-       fourth or fifth ``lclk`` edge after it is lost while the pointer
-       zeroing finishes. A one-sided zeroing that the reader empties within
-       the first 30 ns would still go unseen.
+       so both are zeroed or neither. The write pointer is held at zero
+       only until the ``lclk`` side acknowledges, and the read side flushes
+       until three ``pclk`` cycles after the acknowledge falls. In the RTL
+       of commit ``bb541be`` the write pointer was held at zero for the
+       whole handshake, so with ``lrst_n`` released last a start on the
+       fourth or fifth ``lclk`` edge after it was lost.
+     - bench ``test=sweep``, its step that overlaps the resets by 1 and
+       8 ns in both orders and enables the block as the core leaves reset
+       (no stale beat, and the start on the fourth edge gives its
+       candidates), and its step that asserts ``lrst_n`` again 0 to 12
+       ``lclk`` edges after its release, in both clock phases. A
+       one-sided zeroing that the reader empties within the first 30 ns
+       would still go unseen. The bench's synchronizers take exactly two
+       cycles, so the second step fails only when both the ``lrst_n`` term
+       of the write-pointer zeroing and the three-cycle flush are removed,
+       not when one of them is. A unit bench of the ingress and FIFO
+       outside the repository (2,400 random reset sequences) saw no stale or
+       skipped entry, and lost a start on the fourth edge 3 times, each
+       with ``prst_n`` falling about 1 ns before ``lrst_n`` rises, where the
+       core then leaves reset disabled and discards the packet anyway.
    * - D4
      - One gap bit cannot tell a FIFO loss from an ``lrst_n`` truncation, so
        one cause is always reported wrongly.
@@ -255,15 +266,38 @@ plan, and rows P1 onwards are faults found during the work.
        zero, so a write is lost and a read of ``ID`` returns zero, where
        the specification has it wait and be performed after the reset.
      - medium
-     - None in the frozen RTL. An RTL copy that has the core report each
-       taken access to ``rclk`` through one more synchronizer, and launches
-       an untaken access again after the reset, passed the case (100 of
-       100 accesses) and the bench runs ``registers``, ``resets``,
-       ``sweep``, ``modes`` and ``workload``; the other four sign-off runs
-       were not run on it.
-     - bench ``test=sweep`` with ``+prst_access`` (writes of
-       ``TABLE_DATA_LO`` read back after the reset and reads of ``ID``, at
-       each ``rclk`` edge of the window, both ``rclk`` phases and two reset
-       lengths), run by ``make reset-cases``. Listed miss
-       (``reset_cases``): 16 of 100 accesses are acknowledged and not
-       performed, all sampled 7 to 25 ``pclk`` edges after the fall.
+     - The core reports each taken access to ``rclk`` through one more
+       synchronizer, and the bridge withdraws an access that the core had
+       not taken when the reset is seen and launches it again after the
+       reset. The RTL of commit ``bb541be`` acknowledged 16 of the 100
+       accesses of the case below without performing them.
+     - bench ``test=sweep``, its step of register accesses raised as
+       ``prst_n`` falls (writes of ``TABLE_DATA_LO`` read back after the
+       reset and reads of ``ID``, at each ``rclk`` edge of the window, both
+       ``rclk`` phases and two reset lengths), 100 of 100 performed
+   * - P7
+     - With the fix of P6, a ``TABLE_DATA_HI`` write raised from 6 ns
+       before to 8.75 ns after ``prst_n`` falls is launched again after the
+       reset, when ``TABLE_ADDR`` and ``TABLE_DATA_LO`` hold their reset
+       values, so it writes ``{TABLE_DATA_HI, 0}`` to word 0 of bank 0 (60
+       of 120 offsets in a simulation outside the repository).
+     - medium
+     - None in the RTL. The write is performed after the reset as the
+       specification requires of an access that meets ``prst_n``, and the
+       section Registers of :doc:`interface` now states the outcome and
+       that software must write the address and both halves again, for
+       that word and for word 0.
+     - Not covered by the bench, which checks the target word and not word
+       0 of bank 0 in this window.
+   * - P8
+     - After a ``prst_n`` during which beats were lost at the FIFO,
+       ``BEATS_DROPPED`` counts 2 or 3 beats more than were lost after the
+       core's synchronized reset ended (a unit bench outside the
+       repository, the same on the RTL of commit ``bb541be``). The lost
+       beats fall near the end of the reset, and whether they came before
+       or after the ``prst_n`` pin rose was not resolved.
+     - low
+     - None. The drop count crosses to ``pclk`` two cycles late, so the
+       last drops before the release reach the total after it.
+     - Not covered. The bench's ``test=loss`` and ``test=resets`` count no
+       drops near a ``prst_n`` release.

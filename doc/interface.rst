@@ -376,6 +376,13 @@ have been sent and not credited do not count. Beats lost at the FIFO while
 The ``TABLE_DATA_HI`` write and the ``PROBE`` write are acknowledged only
 after the table word has been written or the bit has been read.
 
+``prst_n`` clears ``TABLE_ADDR`` and ``TABLE_DATA_LO`` but not the table. A
+``TABLE_DATA_HI`` write that waits through a core reset is performed after
+it with those reset values, so it writes ``{TABLE_DATA_HI, 0}`` to word 0 of
+bank 0. Software that was writing the table when ``prst_n`` was asserted must
+therefore write ``TABLE_ADDR`` and both data halves again, for that word and
+for word 0.
+
 Enable
 ------
 

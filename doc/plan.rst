@@ -568,11 +568,14 @@ so reads are coherent.
 
 ``rrst_n`` drops the request at once, and no new request is accepted until
 the synchronized acknowledge has fallen, so an abandoned write takes effect
-once or not at all. The ``pclk`` reset is synchronized into ``rclk``. An
-access in flight when ``pclk`` is reset is acknowledged, and no access is
-started while the core is in reset. The ``pclk`` side acts only on a request
-that it has seen low since its own reset, so a request that was in flight at
-the reset cannot be taken again as new.
+once or not at all. The ``pclk`` reset is synchronized into ``rclk``, and
+so is a ``pclk`` flag that marks a request as taken by the core until the
+request falls. When the reset is seen at ``rclk``, an access that the core
+had taken is acknowledged, and one that it had not taken is withdrawn and
+launched again once the core is out of reset. No access is started while the
+core is in reset. The ``pclk`` side acts only on a request that it has seen
+low since its own reset, so a request that was in flight at the reset cannot
+be taken again as new.
 
 Resets
 ------
@@ -588,10 +591,15 @@ The FIFO pointers are zeroed by a handshake so that both sides agree. The
 its read pointer, raises a zero request to ``lclk`` and holds the read side
 in a flush state that reads nothing. The ``lclk`` side zeroes its write
 pointer when it sees the request, in or out of reset, and answers with an
-acknowledge one cycle later. The read side leaves the flush state when the
-acknowledge has risen and fallen again. An ``lclk`` side that zeroes its
-pointer while out of reset discards beats up to the next start of packet,
-which it marks truncated. A one-sided reset keeps both pointers.
+acknowledge on the first edge out of reset. It zeroes the pointer only until
+the acknowledge rises, so the ingress takes beats again while the
+acknowledge crosses to ``pclk``, and those beats wait in the FIFO. The read
+side leaves the flush state three ``pclk`` cycles after the acknowledge has
+risen and fallen again. The three cycles cover an ``lrst_n`` that returns
+before the request falls, which zeroes the write pointer and the drop count
+again on the edge that drops the acknowledge. An ``lclk`` side that zeroes
+its pointer while out of reset discards beats up to the next start of
+packet, which it marks truncated. A one-sided reset keeps both pointers.
 
 The drop counter at ``lclk`` is a 16-bit Gray count that only the joint
 reset clears. The ``pclk`` side keeps the synchronized value that it last

@@ -50,6 +50,14 @@
         end
     endtask
 
+    // Return after the third lclk edge since lrst_n rose, so that a beat queued now is sampled on the fourth
+    task automatic wait_third_edge();
+        do begin
+            @(posedge lclk);
+            #0.05;
+        end while (!lrst_n || edges_since_release < 3);
+    endtask
+
     // Candidates that a packet gives on a settled table
     function automatic int candidates_of(packet_record p);
         int count;
@@ -945,23 +953,20 @@
             note("resets: the abandoned table write had no effect");
         check_register_model("after rrst_n");
 
-        // Run only with +reset_cases, because the frozen RTL fails it and the sign-off bench runs must pass (design review D1)
-        if ($test$plusargs("reset_cases")) begin
-            // Assert prst_n in each pclk cycle after a TABLE_DATA_HI request is taken, then in each later rclk cycle
-            note("resets: prst_n alone across a table write");
-            target = 256 * random.between(1, 15) + random.between(1, 255);
-            write_table_word(target, (table_data(50) | 64'h0000_0100_0000_0008) & ~64'h0800_0000_0002_0000, 1'b0);
-            write_table_word(target & 32'hF00, table_word[target & 32'hF00] | 64'h0000_0020_0000_0020, 1'b0);
-            write_table_word(0, table_word[0] | 64'h0000_0020_0000_0020, 1'b0);
-            table_writes_taken = 0;
-            for (int k = 0; k < 24; k++)
-                table_write_against_prst(target, 1, k);
-            for (int k = 2; k < 10; k++)
-                table_write_against_prst(target, k, 0);
-            note($sformatf("resets: table word %03h written whole by %0d of 32 writes against prst_n, untouched by the rest",
-                           target, table_writes_taken));
-            check_register_model("after prst_n across a table write");
-        end
+        // Assert prst_n in each pclk cycle after a TABLE_DATA_HI request is taken, then in each later rclk cycle
+        note("resets: prst_n alone across a table write");
+        target = 256 * random.between(1, 15) + random.between(1, 255);
+        write_table_word(target, (table_data(50) | 64'h0000_0100_0000_0008) & ~64'h0800_0000_0002_0000, 1'b0);
+        write_table_word(target & 32'hF00, table_word[target & 32'hF00] | 64'h0000_0020_0000_0020, 1'b0);
+        write_table_word(0, table_word[0] | 64'h0000_0020_0000_0020, 1'b0);
+        table_writes_taken = 0;
+        for (int k = 0; k < 24; k++)
+            table_write_against_prst(target, 1, k);
+        for (int k = 2; k < 10; k++)
+            table_write_against_prst(target, k, 0);
+        note($sformatf("resets: table word %03h written whole by %0d of 32 writes against prst_n, untouched by the rest",
+                       target, table_writes_taken));
+        check_register_model("after prst_n across a table write");
     endtask
 
     // One access raised after prst_n falls. prst_n falls phase ns after an rclk edge, and the
@@ -1242,9 +1247,8 @@
             check_register_model($sformatf("after prst_n in cycle %0d of an access", k));
         end
 
-        // Run only with +prst_access, because the frozen RTL fails it and the sign-off bench runs must pass
-        if ($test$plusargs("prst_access"))
-            access_after_prst_fall();
+        // Accesses raised as prst_n falls
+        access_after_prst_fall();
 
         // lrst_n in each lclk cycle of a beat crossing, with beats on the edges after it; zero seeds look up address 0 only
         note("sweep: lrst_n across a beat crossing");
@@ -1316,91 +1320,170 @@
             check_counters("sweep, traffic after overlapping resets");
         end
 
-        // Run only with +reset_cases, because the frozen RTL fails it and the sign-off bench runs must pass (design review D3)
-        if ($test$plusargs("reset_cases")) begin
-            // Overlap the resets again, with ENABLE written during prst_n so that it is set as soon
-            // as the core leaves reset. Every FIFO entry holds a one-beat packet that hits, so a
-            // stale entry read once ENABLE is set gives a candidate that no packet expects.
-            note("sweep: overlapping lrst_n and prst_n, enabled straight after prst_n");
-            for (int round = 0; round < 4; round++) begin
-                bit lrst_first;
-                realtime overlap;
+        // Overlap the resets again, with ENABLE written during prst_n so that it is set as soon
+        // as the core leaves reset. Every FIFO entry holds a one-beat packet that hits, so a
+        // stale entry read once ENABLE is set gives a candidate that no packet expects.
+        note("sweep: overlapping lrst_n and prst_n, enabled straight after prst_n");
+        for (int round = 0; round < 4; round++) begin
+            bit lrst_first;
+            realtime overlap;
+            int made;
+            packet_record newest;
+            packet_record early [$];
+            int early_edge [$];
+            bit early_required [$];
+            lrst_first = round % 2 == 0;
+            overlap = (round < 2) ? 1.0 : 8.0;
+
+            // Fill the FIFO entries with one-beat packets
+            for (int n = 0; n < 20 + 3 * round; n++)
+                u_ingress.push(1'b1, 1'b1, 4'h0, new_flow(), random.beat_data());
+            settle("sweep, one-beat packets before overlapping resets");
+
+            // Overlap the resets, raise the ENABLE write 60 ns into prst_n, send beats at once
+            fork
+                begin
+                    if (lrst_first) begin
+                        lrst_n = 1'b0;
+                        #30.0;
+                    end
+                    prst_n = 1'b0;
+                    #60.0;
+                    enable_next = 1'b1;
+                    enable_flux = 1'b1;
+                    u_registers.write(REG_CONTROL, 32'h1);
+                    enable_model = 1'b1;
+                    enable_flux = 1'b0;
+                end
+                begin
+                    if (lrst_first) begin
+                        #(30.0 + overlap);
+                        lrst_n = 1'b1;
+                        #(100.0 - overlap);
+                        prst_n = 1'b1;
+                    end else begin
+                        #(100.0 - overlap);
+                        lrst_n = 1'b0;
+                        #(overlap);
+                        prst_n = 1'b1;
+                        #99.0;
+                        lrst_n = 1'b1;
+                    end
+                    void'(push_traffic(30, 3, 0, 0, 0));
+
+                    // Mark packets that start within 12 lclk edges after lrst_n rises as optional
+                    // to the scoreboard, so that a lost one is reported below with its start edge
+                    made = packets_made;
+                    if (!lrst_first)
+                        repeat (12) begin
+                            @(posedge lclk);
+                            #0.05;
+                            if (packets_made > made) begin
+                                made = packets_made;
+                                newest = board.queue[board.queue.size() - 1];
+                                early.push_back(newest);
+                                early_edge.push_back(edges_since_release);
+                                early_required.push_back(!newest.optional);
+                                newest.optional = 1'b1;
+                            end
+                        end
+                end
+            join
+            note($sformatf("sweep: %s first, overlap %0.1f ns, ENABLE set after prst_n",
+                           lrst_first ? "lrst_n" : "prst_n", overlap));
+
+            // Send later beats, which must all arrive
+            void'(push_traffic(60, 4, 0, 0, 0));
+            settle("sweep, traffic straight after overlapping resets");
+            foreach (early[e])
+                if (early_required[e] && candidates_of(early[e]) > 0 && !early[e].seen)
+                    bench_fail($sformatf("sweep: %s, whose start was sampled on lclk edge %0d after lrst_n rose, gave no candidate, though a start from the fourth edge on must be accepted (prst_n first, resets overlapping by %0.1f ns)",
+                                         early[e].name(), early_edge[e], overlap));
+            check_counters("sweep, traffic straight after overlapping resets");
+            expect_status(32'h3, "after overlapping resets and an early ENABLE");
+        end
+
+        // Assert lrst_n again 0 to 12 lclk cycles after a joint reset releases it, while the FIFO
+        // handshake may still be in flight, on both phases of lclk against pclk. Every FIFO entry
+        // holds a one-beat packet that hits, so a stale entry read afterwards gives a candidate
+        // that no packet expects.
+        note("sweep: lrst_n again 0 to 12 lclk cycles after a joint reset");
+        for (int phase = 0; phase < 2; phase++)
+            for (int k = 0; k <= 12; k++) begin
+                string where;
+                realtime released;
+                int between;
                 int made;
-                packet_record newest;
-                packet_record early [$];
-                int early_edge [$];
-                bit early_required [$];
-                lrst_first = round % 2 == 0;
-                overlap = (round < 2) ? 1.0 : 8.0;
+                packet_record accepted;
+                where = $sformatf("%0d lclk cycles after a joint reset releases it, phase %0d", k, phase);
 
                 // Fill the FIFO entries with one-beat packets
-                for (int n = 0; n < 20 + 3 * round; n++)
+                for (int n = 0; n < 20; n++)
                     u_ingress.push(1'b1, 1'b1, 4'h0, new_flow(), random.beat_data());
-                settle("sweep, one-beat packets before overlapping resets");
+                settle($sformatf("sweep, one-beat packets before lrst_n again %s", where));
 
-                // Overlap the resets, raise the ENABLE write 60 ns into prst_n, send beats at once
+                // Overlap the resets, release prst_n first and set ENABLE while lrst_n holds
+                #0.4;
+                lrst_n = 1'b0;
+                #7.0;
+                prst_n = 1'b0;
+                #(48.0 * pclk_period + 0.05);
+                prst_n = 1'b1;
+                set_enable(1'b1);
+
+                // Release lrst_n 0.3 ns after an lclk edge of the chosen parity
+                do begin
+                    @(posedge lclk);
+                    #0.05;
+                end while (lclk_cycles % 2 != phase);
+                #0.25;
+                lrst_n = 1'b1;
+                released = $realtime;
+                between = beats_sampled;
+
+                // Send packets that hit from the fourth edge, through lrst_n asserted again after k edges
                 fork
                     begin
-                        if (lrst_first) begin
-                            lrst_n = 1'b0;
-                            #30.0;
-                        end
-                        prst_n = 1'b0;
-                        #60.0;
-                        enable_next = 1'b1;
-                        enable_flux = 1'b1;
-                        u_registers.write(REG_CONTROL, 32'h1);
-                        enable_model = 1'b1;
-                        enable_flux = 1'b0;
+                        #(real'(k) * lclk_period + 0.6);
+                        lrst_n = 1'b0;
+                        between = beats_sampled - between;
+                        #(16.0 * lclk_period - 1.45);
+                        u_ingress.discard();
+                        #1.5;
+                        lrst_n = 1'b1;
                     end
                     begin
-                        if (lrst_first) begin
-                            #(30.0 + overlap);
-                            lrst_n = 1'b1;
-                            #(100.0 - overlap);
-                            prst_n = 1'b1;
-                        end else begin
-                            #(100.0 - overlap);
-                            lrst_n = 1'b0;
-                            #(overlap);
-                            prst_n = 1'b1;
-                            #99.0;
-                            lrst_n = 1'b1;
-                        end
-                        void'(push_traffic(30, 3, 0, 0, 0));
-
-                        // Mark packets that start within 12 lclk edges after lrst_n rises as optional
-                        // to the scoreboard, so that a lost one is reported below with its start edge
-                        made = packets_made;
-                        if (!lrst_first)
-                            repeat (12) begin
-                                @(posedge lclk);
-                                #0.05;
-                                if (packets_made > made) begin
-                                    made = packets_made;
-                                    newest = board.queue[board.queue.size() - 1];
-                                    early.push_back(newest);
-                                    early_edge.push_back(edges_since_release);
-                                    early_required.push_back(!newest.optional);
-                                    newest.optional = 1'b1;
-                                end
-                            end
+                        repeat (3)
+                            @(posedge lclk);
+                        #0.05;
+                        repeat (12)
+                            push_packet(random.between(2, 4), 0, 0);
                     end
                 join
-                note($sformatf("sweep: %s first, overlap %0.1f ns, ENABLE set after prst_n",
-                               lrst_first ? "lrst_n" : "prst_n", overlap));
 
-                // Send later beats, which must all arrive
-                void'(push_traffic(60, 4, 0, 0, 0));
-                settle("sweep, traffic straight after overlapping resets");
-                foreach (early[e])
-                    if (early_required[e] && candidates_of(early[e]) > 0 && !early[e].seen)
-                        bench_fail($sformatf("sweep: %s, whose start was sampled on lclk edge %0d after lrst_n rose, gave no candidate, though a start from the fourth edge on must be accepted (prst_n first, resets overlapping by %0.1f ns)",
-                                             early[e].name(), early_edge[e], overlap));
-                check_counters("sweep, traffic straight after overlapping resets");
-                expect_status(32'h3, "after overlapping resets and an early ENABLE");
+                // Send packets that hit from the fourth edge and keep the first
+                wait_third_edge();
+                made = packets_made;
+                repeat (6)
+                    push_packet(random.between(2, 4), 0, 0);
+                @(posedge lclk);
+                #0.05;
+                if (packets_made == made || edges_since_release != 4)
+                    bench_fail($sformatf("bench error: no start modelled on the fourth edge after lrst_n rose again, %s", where));
+                accepted = board.queue[board.queue.size() - 1];
+                if (candidates_of(accepted) == 0)
+                    bench_fail($sformatf("bench error: %s after lrst_n again has no hit", accepted.name()));
+
+                // Follow with traffic
+                void'(push_traffic(60, 8, 0, 0, 0));
+                settle($sformatf("sweep, traffic after lrst_n again %s", where));
+                if (!accepted.seen)
+                    bench_fail($sformatf("sweep: %s, the first start on the fourth edge after lrst_n was asserted again %s, gave no candidate",
+                                         accepted.name(), where));
+                note($sformatf("sweep: lrst_n again %s, %0d beats sampled before it fell, %s gave its candidates",
+                               where, between, accepted.name()));
+                check_counters($sformatf("sweep, lrst_n again %s", where));
             end
-        end
     endtask
 
     // Hold shift with tclk low. The bench gives no tclk edges, because the scan chains

@@ -287,13 +287,16 @@ module pollock_pfe_tb;
     always @(posedge lclk) begin
         bit window;
         lclk_cycles++;
-        if (lrst_n && edges_since_release < 1000)
-            edges_since_release++;
         window = 1'b0;
         if (!lrst_n && edges_since_fall < 3) begin
             edges_since_fall++;
             window = 1'b1;
         end
+
+        // Count the edges after a fall too, because the ingress runs until the reset takes
+        // effect, so a start there can be the fourth edge after a short release
+        if ((lrst_n || window) && edges_since_release < 1000)
+            edges_since_release++;
         if (in_valid && ingress_modelled) begin
             beats_sampled++;
             if (verbose)

@@ -14,55 +14,71 @@ sys.path.insert(0, str(ROOT / "tests"))
 
 from bench_build import build_bench, collect_sources, stream
 
-# Test, seed and the note that opens the step behind +reset_cases
+# Name, test, seed, the note that opens the case's step and the note that opens the step after it
 CASES = [
-    ("resets", 7, "resets: prst_n alone across a table write"),
-    ("sweep", 8, "sweep: overlapping lrst_n and prst_n, enabled straight after prst_n"),
+    ("table_write", "resets", 7, "resets: prst_n alone across a table write", "test resets done"),
+    ("prst_access", "sweep", 8, "sweep: register accesses raised after prst_n falls",
+     "sweep: lrst_n across a beat crossing"),
+    ("early_enable", "sweep", 8, "sweep: overlapping lrst_n and prst_n, enabled straight after prst_n",
+     "sweep: lrst_n again 0 to 12 lclk cycles after a joint reset"),
+    ("lrst_again", "sweep", 8, "sweep: lrst_n again 0 to 12 lclk cycles after a joint reset", "test sweep done"),
 ]
 
-# Name, test, seed, plusarg and step note of the cases with a plusarg of their own
-NAMED_CASES = [
-    ("prst_access", "sweep", 8, "+prst_access", "sweep: register accesses raised after prst_n falls"),
-]
+
+def note_index(lines, note):
+    """Index of the first bench note that begins with note, or None."""
+    for index, line in enumerate(lines):
+        if line.startswith("[") and "] " in line and line.split("] ", 1)[1].startswith(note):
+            return index
+    return None
 
 
-def run_case(bench, test, seed, step, period, folder, timeout, name=None, plusarg="+reset_cases"):
-    """Run one case; return PASS, FAIL or ERROR, its BENCH line and a reason where one is known."""
-    name = name or test
+def run_test(bench, test, seed, period, folder, timeout):
+    """Run one bench test; return its lines, the index of its BENCH line and a reason it can't be judged."""
+    name = f"{test}_seed{seed}"
 
     # Seed Verilator's unique X values with 1, as sign-off does for every bench run
-    command = [str(bench), "+verilator+seed+1", f"+test={test}", f"+seed={seed}",
-               plusarg, f"+period_ns={period}"]
+    command = [str(bench), "+verilator+seed+1", f"+test={test}", f"+seed={seed}", f"+period_ns={period}"]
     print(f"{name}: running {' '.join(command)}", flush=True)
     started = time.monotonic()
     code, lines, expired = stream(command, folder / f"{name}.log", f"  [{name}] ", timeout)
     print(f"{name}: finished in {time.monotonic() - started:.1f} s", flush=True)
 
-    # Judge the bench's own verdict
-    verdicts = [line.strip() for line in lines if "BENCH PASS" in line or "BENCH FAIL" in line]
-    reached = any(line.endswith(step) for line in lines)
+    # Find the bench's own verdict
+    verdicts = [index for index, line in enumerate(lines) if "BENCH PASS" in line or "BENCH FAIL" in line]
     errors = [line for line in lines if "%Error" in line or "Assertion failed" in line]
     if expired:
-        return "ERROR", "", f"run timed out after {timeout} s"
+        return lines, None, f"run timed out after {timeout} s"
     if len(verdicts) != 1:
-        return "ERROR", "", f"{len(verdicts)} BENCH lines, run exit {code}"
-    verdict = verdicts[0]
-    if "BENCH FAIL" in verdict:
-        return "FAIL", verdict, None if reached else "failed before the reset step"
-    if code != 0 or errors:
-        return "ERROR", verdict, f"run exit {code}, {len(errors)} error lines"
+        return lines, None, f"{len(verdicts)} BENCH lines, run exit {code}"
+    if "BENCH PASS" in lines[verdicts[0]] and (code != 0 or errors):
+        return lines, None, f"run exit {code}, {len(errors)} error lines"
+    return lines, verdicts[0], None
 
-    # A pass counts only if the step behind +reset_cases ran
-    if not reached:
-        return "ERROR", verdict, "the reset step did not run"
-    return "PASS", verdict, None
+
+def judge_case(lines, verdict, problem, opening, closing):
+    """Return PASS, FAIL or ERROR for the step between two notes, its BENCH line and a reason."""
+    if verdict is None:
+        return "ERROR", "", problem
+    text = lines[verdict].strip()
+    start = note_index(lines, opening)
+    end = note_index(lines, closing)
+
+    # A step passes once the note after it is printed, and fails if the bench stopped inside it
+    if start is not None and end is not None and start < end < verdict:
+        return "PASS", "step done", None
+    if "BENCH FAIL" in text:
+        if start is None:
+            return "ERROR", text, "the run failed before the step"
+        return "FAIL", text, None
+    return "ERROR", text, "the step did not run"
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Run the reset cases that the frozen RTL fails.")
+    parser = argparse.ArgumentParser(description="Run the reset cases of the testbench.")
     parser.add_argument("--out", default=str(ROOT / "build" / "reset_cases"), help="build and result folder")
-    parser.add_argument("--cases", nargs="+", choices=[case[0] for case in CASES + NAMED_CASES],
-                        default=[case[0] for case in CASES + NAMED_CASES], help="cases to run")
+    parser.add_argument("--cases", nargs="+", choices=[case[0] for case in CASES],
+                        default=[case[0] for case in CASES], help="cases to run")
     parser.add_argument("--replace", action="append", default=[], metavar="FILE",
                         help="use FILE in place of the design file with the same name")
     parser.add_argument("--threads", type=int, default=3, help="compile jobs")
@@ -102,27 +118,21 @@ def main():
         print(f"RESET CASES ERROR {problem}")
         return 2
 
-    # Run each case with the first clock's period last, as sign-off does
+    # Run each test once with the first clock's period last, as sign-off does, and judge its cases
     period = design["clocks"][0]["period_ns"]
+    chosen = [case for case in CASES if case[0] in args.cases]
+    runs = {}
     rows = []
-    for test, seed, step in CASES:
-        if test not in args.cases:
-            continue
-        status, verdict, reason = run_case(bench, test, seed, step, period, out, args.run_timeout)
+    for name, test, seed, opening, closing in chosen:
+        if (test, seed) not in runs:
+            runs[(test, seed)] = run_test(bench, test, seed, period, out, args.run_timeout)
+        status, verdict, reason = judge_case(*runs[(test, seed)], opening, closing)
         summary = " ".join(part for part in (status, verdict, f"({reason})" if reason else "") if part)
-        rows.append((test, seed, status, summary))
-        print(f"{test}: {summary}", flush=True)
-    for name, test, seed, plusarg, step in NAMED_CASES:
-        if name not in args.cases:
-            continue
-        status, verdict, reason = run_case(bench, test, seed, step, period, out, args.run_timeout,
-                                           name, plusarg)
-        summary = " ".join(part for part in (status, verdict, f"({reason})" if reason else "") if part)
-        rows.append((name, seed, status, summary))
+        rows.append((name, test, seed, status, summary))
         print(f"{name}: {summary}", flush=True)
 
     # Write the results
-    lines = [f"{test} seed {seed}: {summary}" for test, seed, _, summary in rows]
+    lines = [f"{name} (test {test}, seed {seed}): {summary}" for name, test, seed, _, summary in rows]
     if replaced:
         lines.append("replaced: " + " ".join(f"{name}={path}" for name, path in replaced.items()))
     result.write_text("\n".join(lines) + "\n")
@@ -130,10 +140,10 @@ def main():
     print("\n".join(lines))
     print("results written to", result)
 
-    statuses = [row[2] for row in rows]
-    failing = [row[0] for row in rows if row[2] == "FAIL"]
+    statuses = [row[3] for row in rows]
+    failing = [row[0] for row in rows if row[3] == "FAIL"]
     if "ERROR" in statuses:
-        print("RESET CASES ERROR", " ".join(row[0] for row in rows if row[2] == "ERROR"), "could not be judged")
+        print("RESET CASES ERROR", " ".join(row[0] for row in rows if row[3] == "ERROR"), "could not be judged")
         return 2
     if failing:
         print(f"RESET CASES FAIL {len(failing)} of {len(rows)}: {' '.join(failing)}")
