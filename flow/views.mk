@@ -78,3 +78,19 @@ views-check: $(VIEWS_FILES)
 		$(VIEWS_OPENROAD) $(VIEWS_ROOT)/flow/check_views.tcl
 	VIEWS_OUT=$(abspath $(VIEWS_OUT)) VIEWS_CHECK=liberty \
 		sta -no_init -no_splash -exit -threads 1 $(VIEWS_ROOT)/flow/check_views.tcl
+
+# Hand-off link figures from the models
+# Each corner is read in a session of its own, as the models were written.
+VIEWS_PORTS = VIEWS_OUT=$(abspath $(VIEWS_OUT)) sta -no_init -no_splash -exit -threads 1 $(VIEWS_ROOT)/flow/report_model_ports.tcl
+VIEWS_PORT_CORNERS = $(addprefix model-ports-,$(VIEWS_CORNERS))
+
+.PHONY: model-ports $(VIEWS_PORT_CORNERS)
+
+model-ports:
+	@mkdir -p $(VIEWS_OUT)/logs
+	rm -f $(VIEWS_OUT)/model_ports.txt
+	$(MAKE) --no-print-directory -j1 -f $(VIEWS_MK) $(VIEWS_PORT_CORNERS)
+	VIEWS_STEP=table VIEWS_CORNERS="$(VIEWS_CORNERS)" $(VIEWS_PORTS)
+
+$(VIEWS_PORT_CORNERS): model-ports-%:
+	VIEWS_STEP=corner VIEWS_CORNER=$* $(VIEWS_PORTS)
