@@ -287,8 +287,12 @@ plan, and rows P1 onwards are faults found during the work.
        section Registers of :doc:`interface` now states the outcome and
        that software must write the address and both halves again, for
        that word and for word 0.
-     - Not covered by the bench, which checks the target word and not word
-       0 of bank 0 in this window.
+     - bench ``test=sweep``, its step of ``TABLE_DATA_HI`` writes raised at
+       six ``rclk`` edges around the ``prst_n`` fall (both ``rclk`` phases,
+       two reset lengths, 24 writes), each of which must leave the target
+       written whole, both words unchanged, or word 0 at ``{HI, 0}``; with
+       seed 8, 8 are written before the reset, 1 is not performed and 15 are
+       performed after it in word 0
    * - P8
      - After a ``prst_n`` during which beats were lost at the FIFO,
        ``BEATS_DROPPED`` counts 2 or 3 beats more than were lost after the

@@ -1093,6 +1093,192 @@
                                  failures.size(), cases, failures[0]));
     endtask
 
+    // TABLE_DATA_HI writes against prst_n by outcome
+    int high_writes_before = 0;
+    int high_writes_dropped = 0;
+    int high_writes_word_zero = 0;
+
+    // One TABLE_DATA_HI write raised on the falling rclk edge after edges rising edges, with
+    // prst_n falling phase ns after the second. A write that waits through the reset is
+    // performed with TABLE_ADDR and TABLE_DATA_LO at their reset values, so it lands in word 0
+    // as {HI, 0}. The target word holds zeros at bits 3 and 40 and ones at bits 17 and 59 and
+    // is written with its complement. Word 0 holds the complement of {HI, 0} at those bits, so
+    // a torn word, a word of zeros or a write to both words shows in the bits probed. Bit 40
+    // is set in every HI of this step and clear in word 1, which catches a write one word off.
+    task automatic high_write_against_prst_fall(realtime length, realtime phase, int edges,
+                                                ref string failures [$]);
+        int          probed [4] = '{3, 17, 40, 59};
+        int          target;
+        logic [63:0] old_target;
+        logic [63:0] new_target;
+        logic [63:0] old_zero;
+        logic [63:0] new_zero;
+        logic [31:0] value;
+        logic [31:0] high_after;
+        bit          completed;
+        bit          strict;
+        bit          guard;
+        bit [3:0]    target_seen;
+        bit [3:0]    zero_seen;
+        bit [3:0]    target_old_bits;
+        bit [3:0]    target_new_bits;
+        bit [3:0]    zero_old_bits;
+        bit [3:0]    zero_new_bits;
+        int          outcome;
+        realtime     fall;
+        realtime     rise;
+        realtime     raised;
+        realtime     acknowledged;
+        longint      pclk_at_fall;
+        longint      pclk_at_sample;
+        string       order;
+        string       where;
+        string       result;
+
+        // Give word 0 and the target known contents, then load TABLE_ADDR and TABLE_DATA_LO
+        target = random.between(2, 4095);
+        old_target = (table_data(50) | 64'h0800_0000_0002_0000) & ~64'h0000_0100_0000_0008;
+        new_target = ~old_target;
+        new_zero = {new_target[63:32], 32'h0};
+        old_zero = (table_data(50) | 64'h0800_0000_0002_0008) & ~64'h0000_0100_0000_0000;
+        write_table_word(0, old_zero, 1'b0);
+        write_table_word(target, old_target, 1'b0);
+        u_registers.write(REG_TABLE_DATA_LO, new_target[31:0]);
+        table_low_model = new_target[31:0];
+
+        // Assert prst_n and raise the write
+        @(posedge rclk);
+        fork
+            begin
+                repeat (2)
+                    @(posedge rclk);
+                #(phase);
+                prst_n = 1'b0;
+                fall = $realtime;
+                pclk_at_fall = pclk_cycles;
+                #(length);
+                prst_n = 1'b1;
+                rise = $realtime;
+            end
+            begin
+                repeat (edges)
+                    @(posedge rclk);
+                fork
+                    u_registers.access(1'b1, REG_TABLE_DATA_HI, new_target[63:32], value, completed);
+                    begin
+                        @(u_registers.raised);
+                        raised = $realtime;
+                        @(posedge rclk);
+                        pclk_at_sample = pclk_cycles;
+                        @(posedge reg_ack);
+                        acknowledged = $realtime;
+                    end
+                join
+            end
+        join
+        order = "after";
+        if (raised < fall)
+            order = "before";
+        where = $sformatf("TABLE_DATA_HI write to word %03h raised %0.2f ns %s prst_n fell, prst_n held %0.2f ns",
+                          target, (raised > fall) ? raised - fall : fall - raised, order, length);
+        if (!completed)
+            bench_fail($sformatf("sweep: a %s was not acknowledged", where));
+
+        // Read back TABLE_DATA_HI and the probed bits of the target, word 0 and word 1
+        u_registers.read(REG_TABLE_DATA_HI, high_after);
+        table_high_model = high_after;
+        foreach (probed[b]) begin
+            read_table_bit({12'(target), 6'(probed[b])}, target_seen[b]);
+            read_table_bit({12'h000, 6'(probed[b])}, zero_seen[b]);
+            target_old_bits[b] = old_target[probed[b]];
+            target_new_bits[b] = new_target[probed[b]];
+            zero_old_bits[b] = old_zero[probed[b]];
+            zero_new_bits[b] = new_zero[probed[b]];
+        end
+        read_table_bit({12'h001, 6'd40}, guard);
+
+        // Accept the write whole before the reset, not at all, or after it in word 0. Only the
+        // last also leaves HI in TABLE_DATA_HI, since the reset clears the register.
+        outcome = -1;
+        if (target_seen == target_new_bits && zero_seen == zero_old_bits && high_after === 32'h0)
+            outcome = 0;
+        else if (target_seen == target_old_bits && zero_seen == zero_old_bits && high_after === 32'h0)
+            outcome = 1;
+        else if (target_seen == target_old_bits && zero_seen == zero_new_bits && high_after === new_target[63:32])
+            outcome = 2;
+        if (guard !== table_word[1][40])
+            outcome = -1;
+
+        // A write that reaches the bridge after the third pclk edge of the reset must wait for it
+        strict = raised > fall && pclk_at_sample - pclk_at_fall >= 3;
+        if (strict && (outcome != 2 || acknowledged < rise))
+            outcome = -1;
+
+        // Keep the table model in step
+        case (outcome)
+            0: begin
+                table_word[target] = new_target;
+                high_writes_before++;
+                result = "written whole before the reset";
+            end
+            1: begin
+                high_writes_dropped++;
+                result = "not performed";
+            end
+            2: begin
+                table_word[0] = new_zero;
+                high_writes_word_zero++;
+                result = "performed after the reset as {HI, 0} in word 0";
+            end
+            default: begin
+                result = $sformatf("not allowed: target bits 3, 17, 40 and 59 read %b %b %b %b (old %b %b %b %b, new %b %b %b %b), word 0 reads %b %b %b %b (old %b %b %b %b, {HI, 0} %b %b %b %b), word 1 bit 40 reads %0d (expected %0d), TABLE_DATA_HI reads %08h (HI %08h), reg_ack rose %0.2f ns after the fall",
+                                   target_seen[0], target_seen[1], target_seen[2], target_seen[3],
+                                   target_old_bits[0], target_old_bits[1], target_old_bits[2], target_old_bits[3],
+                                   target_new_bits[0], target_new_bits[1], target_new_bits[2], target_new_bits[3],
+                                   zero_seen[0], zero_seen[1], zero_seen[2], zero_seen[3],
+                                   zero_old_bits[0], zero_old_bits[1], zero_old_bits[2], zero_old_bits[3],
+                                   zero_new_bits[0], zero_new_bits[1], zero_new_bits[2], zero_new_bits[3],
+                                   guard, table_word[1][40], high_after, new_target[63:32], acknowledged - fall);
+                if (strict)
+                    result = {result, "; it arrived during the reset, so it must be performed after it in word 0"};
+                failures.push_back($sformatf("%s: %s", where, result));
+
+                // Restore word 1 so that the next write is judged on its own
+                if (guard !== table_word[1][40])
+                    write_table_word(1, table_word[1], 1'b0);
+            end
+        endcase
+        note($sformatf("sweep: %s: %s", where, result));
+    endtask
+
+    // TABLE_DATA_HI writes raised in each rclk cycle around the prst_n fall
+    task automatic high_write_after_prst_fall();
+        realtime lengths [2];
+        realtime phases [2] = '{3.3, 8.5};
+        string   failures [$];
+        int      cases;
+        note("sweep: TABLE_DATA_HI writes raised as prst_n falls");
+        lengths[0] = 48.0 * pclk_period + 0.05;
+        lengths[1] = 12.0 * rclk_period;
+        write_table_word(1, (table_data(50) | 64'h0000_0000_0000_0008) & ~64'h0000_0100_0000_0000, 1'b0);
+        high_writes_before = 0;
+        high_writes_dropped = 0;
+        high_writes_word_zero = 0;
+        cases = 0;
+        foreach (lengths[l])
+            foreach (phases[p])
+                for (int edges = 0; edges < 6; edges++) begin
+                    high_write_against_prst_fall(lengths[l], phases[p], edges, failures);
+                    cases++;
+                end
+        note($sformatf("sweep: %0d TABLE_DATA_HI writes against prst_n: %0d written whole before the reset, %0d not performed, %0d performed after it in word 0, %0d not allowed",
+                       cases, high_writes_before, high_writes_dropped, high_writes_word_zero, failures.size()));
+        check_register_model("after TABLE_DATA_HI writes raised against prst_n");
+        if (failures.size() > 0)
+            bench_fail($sformatf("sweep: %0d of %0d TABLE_DATA_HI writes raised against prst_n ended in no allowed outcome; first: %s",
+                                 failures.size(), cases, failures[0]));
+    endtask
+
     // Joint reset from a random state, resets in each cycle of a crossing, overlapping resets
     task automatic test_sweep();
         logic [31:0] value;
@@ -1249,6 +1435,7 @@
 
         // Accesses raised as prst_n falls
         access_after_prst_fall();
+        high_write_after_prst_fall();
 
         // lrst_n in each lclk cycle of a beat crossing, with beats on the edges after it; zero seeds look up address 0 only
         note("sweep: lrst_n across a beat crossing");
