@@ -109,8 +109,12 @@ for {set round 0} {$round < 10} {incr round} {
         break
     }
     set before $swapped
+
+    # Read every path before the first swap
+    # A swap updates the timing graph, which frees the path ends that
+    # find_timing_paths returned, so only pins and instances are kept.
+    set walks {}
     foreach path $paths {
-        set ::pfe_endpoint [get_property $path endpoint]
         set cells {}
         foreach point [get_property $path points] {
             set pin [get_property $point pin]
@@ -118,7 +122,12 @@ for {set round 0} {$round < 10} {incr round} {
                 lappend cells [sta::sta_to_db_inst [$pin instance]]
             }
         }
-        foreach inst [lreverse $cells] {
+        lappend walks [list [get_property $path endpoint] [lreverse $cells]]
+    }
+
+    foreach walk $walks {
+        lassign $walk ::pfe_endpoint cells
+        foreach inst $cells {
             set ::pfe_endpoint_slack [get_property $::pfe_endpoint slack_max]
             if {$::pfe_endpoint_slack >= $::pfe_setup_margin} {
                 break
