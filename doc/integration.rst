@@ -20,6 +20,13 @@ limit at SS and the ``pclk`` insertion delay is 378.0 ps at SS against the
 specification's 350 ps. The run record Release run from a clean checkout
 lists the open items.
 
+The RTL has since taken three reset fixes (design review rows D1, D3 and
+P6), which change no port, no pipeline stage and no timing budget at the
+pins. Their first layout (run ``reset_r1``) is not closed, so the views
+that you receive are still those of ``release_1_0``. Software must follow
+the rule of the section Registers of :doc:`interface` on a table write that
+meets ``prst_n``.
+
 Outline and abstract
 --------------------
 
@@ -422,9 +429,10 @@ for the MAC on the ingress, against the mean ``lclk`` arrival.
 
 The timing models show how much of the cycle the block itself uses at the
 pins. The figures below are relative to the ``pclk`` edge at the block's pin,
-with the outputs at a load of 5.76 fF, from the models of run ``route_r4s``.
-They were not measured again on the models of run ``release_1_0``, whose
-mean ``pclk`` arrival is 2.4 ps later at SS.
+read by ``make model-ports`` from the models of run ``release_1_0``, one
+corner to a session, with 5.76 fF set on each output. OpenSTA adds the
+model's own output pin capacitance (up to 9.4 fF on ``ho_valid``) to that
+load, as your timing tool will.
 
 .. list-table::
    :header-rows: 1
@@ -434,21 +442,21 @@ mean ``pclk`` arrival is 2.4 ps later at SS.
      - ``ho_credit`` setup, ps
      - ``ho_credit`` hold, ps
    * - SS
-     - 386.6 to 471.5
-     - -137.2
-     - 177.3
+     - 389.4 to 476.9
+     - -140.6
+     - 180.8
    * - TT
-     - 288.6 to 342.0
-     - -113.4
-     - 141.2
+     - 291.1 to 353.2
+     - -117.1
+     - 145.2
    * - FF
-     - 234.8 to 274.1
-     - -101.7
-     - 124.0
+     - 237.0 to 285.6
+     - -105.1
+     - 127.7
 
-At SS the outputs settle 148 ps after the mean arrival, well before the
-budget runs out, and ``ho_credit`` may change from 177.3 ps after the pin's
-edge and must be settled 137.2 ps after the next one. Rely on the 300 ps
+At SS the outputs settle 151 ps after the mean arrival, well before the
+budget runs out, and ``ho_credit`` may change from 180.8 ps after the pin's
+edge and must be settled 140.6 ps after the next one. Rely on the 300 ps
 budgets, because the models' margin will change with the final layout.
 
 Test

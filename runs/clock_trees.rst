@@ -200,3 +200,41 @@ insertion still misses at SS by 22.3 ps. A remedy not yet tried is to feed each 
 above its leaf but place it beside the SRAM pin, so that the long wire is
 driven by a tree buffer of the level above and the SRAM buffer drives only
 its pin.
+
+Leaves split again until narrow (``cts8``)
+------------------------------------------
+
+Run ``reset_r1`` showed a second cause of late and slow sinks. A leaf of a
+request-store slot clock (``clknet_leaf_2`` of ``g_slot[4]``) still had 20
+flip-flops spread over 69 by 29 um after the split, because the tree builder
+had left that gated leaf 138 um wide and the split halves a leaf only
+once. Its clock pins read up to 133.4 ps of slew at TT, and 56 of 10,868
+clock pins were over 60 ps.
+
+Variant ``cts8`` split every leaf again until each spans 24 um or less (at
+least 4 flip-flops), on the placed database of ``reset_r1``. It was stopped
+after the tree and before its repair, and judged on the placement
+estimates:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Leaves split
+     - ``pclk`` at SS, ps
+     - Tree mean, ps
+   * - ``reset_r1`` (one split)
+     - 123
+     - 347.0 to 436.8
+     - 371.9
+   * - ``cts8`` (split until narrow)
+     - 559
+     - 346.2 to 463.4
+     - 382.4
+
+Each split puts one more buffer on the net above the leaf, and the 436
+extra ones slowed those nets more than the shorter leaf wires gained, so the
+latest sink came 26.6 ps later. The change was not kept. Its clock-pin
+slew was not measured, because the variant was not routed. A split that
+adds a level below the leaf, with the new buffers fed from the old leaf
+buffer instead of its parent, was not tried.

@@ -35,3 +35,6 @@ fix4,route fix and swaps,+5.9,0.0,+0.5,0,0,14058,"route_r4 with the marker's one
 release_1_0,whole make signoff from a clean checkout,+7.1,0.0,+0.2,0,0,14065,"8 threads, 3 h 18 min, commit 97a1d73 moved to 5d913f2 before the own checks; SIGNOFF OPEN, 27 passed, open: electrical (1 pin at 321.1 ps at SS); 5313 hold buffers at the tree, route fix 2 nets, 36 swaps; clock-pin slew 58.839 ps at TT; pclk insertion 378.0 ps at SS (own check open)"
 eco_rel,slew ECO on the release database,+7.1,0.0,+0.1,0,0,14066,"flow/eco.tcl with PFE_ECO_REPAIR=design on release_1_0's routed database: 1 buffer, 2 nets routed in 8.6 min with 0 violations; fill, GDS and whole sign-off: every measured item passes, data slew worst 317.1 ps at SS, hold +0.14 ps at FF"
 eco_rel2,slew ECO with nothing to repair,+7.1,0.0,+0.0,,,,"the same stage on eco_rel's result: 0 nets touched, no routing"
+reset_r1,whole make signoff from a clean checkout (to the swap stage),-3.9,-5.3,-3.5,0,86,,"8 threads, commit d999384 (reset fixes) moved to dc6d94b during routing; pclk 347.0 to 436.8 ps at SS on placement estimates, 5893 hold buffers at the tree; +34.8 ps at global route (FIFO read path); detailed route 126 min with 3 markers beside g_ram[1], route fix 5 nets and 86 markers; setup and hold are the swap stage's extracted figures before it; the swap stage aborted in OpenSTA after one setup swap (path ends read after the graph update, since fixed); sign-off not reached"
+cts8,clock tree,,,,,,,"on the placed database of reset_r1, every leaf split until it spans 24 um or less: 559 splits, pclk 346.2 to 463.4 ps at SS on placement estimates against 347.0 to 436.8 ps with one split; stopped before repair, not kept"
+swaptest,threshold-voltage swaps,+5.6,,-0.7,,86,,"the fixed flow/eco_swap.tcl on reset_r1's route fix database: 6 swaps for setup, 7 for hold, 4 for clock slew; 56 of 10868 clock pins over 60 ps at TT, worst 133.4 ps; 36 slew pins over"

@@ -12,18 +12,29 @@ on the chip.
 
 ![Routed pollock_pfe of run release_1_0, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
 
-This is release 1.0, and the block is **not signed off**. The RTL is
-frozen at commit `bb541be`. The release layout is run `release_1_0`, one
-`make signoff` from a clean checkout at commit `5d913f2`
-(`runs/release.rst`), which read `SIGNOFF OPEN` with 27 checks passed.
-Setup, hold, clock slew, routing, DRC, LVS and IR drop meet in every mode
-and corner. One data pin was 1.1 ps over the 0.32 ns slew limit at SS. The
-slew ECO that followed the release, on a copy of its database (run
-`eco_rel`, `runs/eco.rst`), buffered that pin, and a whole `signoff run` of that
-database reads `SIGNOFF PASS` with 29 checks passed. The
-project's own checks still miss two targets, each with its figure in
-`signoff/pending`: the `pclk` insertion delay at SS (378.0 ps against
-350 ps) and three reset cases that the frozen RTL fails.
+This is release 1.0, and the block is **not signed off**. The release
+layout is run `release_1_0`, one `make signoff` from a clean checkout at
+commit `5d913f2` (`runs/release.rst`), which read `SIGNOFF OPEN` with 27
+checks passed. Setup, hold, clock slew, routing, DRC, LVS and IR drop meet
+in every mode and corner. One data pin was 1.1 ps over the 0.32 ns slew
+limit at SS. The slew ECO that followed the release, on a copy of its
+database (run `eco_rel`, `runs/eco.rst`), buffered that pin, and a whole
+`signoff run` of that database reads `SIGNOFF PASS` with 29 checks passed.
+The `pclk` insertion delay at SS (378.0 ps against 350 ps) misses its
+target, with its figure in `signoff/pending`.
+
+The RTL was frozen at commit `bb541be`, and the release layout is built from
+it. Commit `d999384` then fixed three reset faults that the bench found (a
+table write met by `prst_n`, a start after overlapping resets, and a
+register access raised as `prst_n` falls; design review rows D1, D3 and
+P6), without a change to the pipeline, the ports or the outline. The bench
+now runs those cases in every sign-off run. The first `make signoff` of the
+fixed RTL from a clean checkout (run `reset_r1`, `runs/reset_r1.rst`) did
+not end clean. Its detailed route left 3 markers beside the candidate
+queue's SRAM at the inner corner of the L, the route fix made them 86, and
+the swap stage aborted on a fault of its own script, since fixed.
+The release layout and views therefore stay those of run `release_1_0`,
+which was built from the RTL before the fixes.
 
 The hand-off views (GDS, LEF with the notch and Pad left free, netlists,
 Liberty and SPEF for SS, TT and FF, the SDC of each mode and the scan chain
@@ -53,7 +64,7 @@ Figures are those of run `release_1_0` (commit `5d913f2`, `runs/release.rst`) un
 | SLVT share of cells | at most 32% | 13.1% of logic cells (12.0% of all standard cells) | `scripts/check_cells.py` |
 | Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass | `make own-checks` |
 | OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL and on the OCC cells of the routed netlist | `make occ`, `make occ-netlist` |
-| Resets | as `doc/interface.rst` states | missed in 3 cases (a table write met by `prst_n`, a start after overlapping resets, a register access as `prst_n` falls) | `make reset-cases` (RTL) |
+| Resets | as `doc/interface.rst` states | met on the RTL of commit `d999384` and later: 4 of 4 reset cases, and the bench's nine runs; missed in 3 cases by the RTL of the release layout | `make reset-cases`, `signoff` bench (RTL) |
 | Size | 100,000 cells planned by the limits | 84,515 cells, buffers and ties aside | `signoff` size |
 | Mutants | 85% of 30, 70% of 20 in control | pass, three survivors | `signoff` mutants |
 | Coverage | 90% of lines and branches | pass | `signoff` coverage |
@@ -99,7 +110,9 @@ to the floorplan and scan targets with `scripts/check_floorplan.py`. The
 checks and the flow run side by side. A clean clone of commit `e2706b4`
 took 17 minutes 6 s with an empty `HOME` on 15 cores, while a partial
 sign-off run shared the machine; a clean clone of commit `97a1d73` took
-19 minutes 1 s while a whole `make signoff` ran beside it on 8 threads.
+19 minutes 1 s while a whole `make signoff` ran beside it on 8 threads, and
+one of commit `dc6d94b`, with the longer reset steps in the bench, took
+18 minutes 54 s beside the detailed route of run `reset_r1`.
 
 | Command | What it does |
 |---|---|
@@ -110,7 +123,7 @@ sign-off run shared the machine; a clean clone of commit `97a1d73` took
 | `make occ-netlist` | the same two-pulse test on the OCC cells cut from the routed netlist |
 | `make latency` | latency from the FIFO read to the port, conflict-free |
 | `make depth` | the bench's workload at `REORDER_DEPTH` 2, 4 and 8, cycles per beat and beats lost |
-| `make reset-cases` | two reset cases of the bench that the frozen RTL fails (listed in `signoff/pending`) |
+| `make reset-cases` | the bench's four reset cases, each run alone and judged by its step |
 | `make xcheck` | four-state check that no control output is unknown after the resets |
 | `make model` | the two Murphi models (outside CI) |
 | `make -f model/model.mk queueing` | the queueing study, one million beats per configuration |
@@ -204,16 +217,20 @@ Open items, each with its figure in `signoff/pending`:
   behind a split leaf buffer whose wire takes 92.4 ps; in `route_r4s` it
   was an SRAM behind its own buffer. Four tree designs, `cts4` to `cts7`
   (`runs/clock_trees.rst`), missed the target.
-- Three reset cases fail on the frozen RTL (`make reset-cases`, key
-  `reset_cases`): a `TABLE_DATA_HI` write met by `prst_n` alone can land in
-  row 0 of its bank, because the table bank's pending write and grant
-  registers are not reset; after overlapping resets with `lrst_n`
-  released last a start on the fifth `lclk` edge is lost; and a register
-  access raised in the first one or two `rclk` cycles after `prst_n` falls
-  is acknowledged with zero data and not performed, because the bridge
-  launches it before the core's reset has crossed into `rclk` (design
-  review row P6). Each needs an RTL change, which after RTL freeze is an
-  ECO.
+- The layout of the fixed RTL is not closed (run `reset_r1`, key
+  `pollock_pfe:routing:rules`). Its detailed route left 3 markers on M2
+  beside the candidate queue's SRAM at the inner corner of the L, where the
+  one marker of `release_1_0` also stood, and the route fix, which routes
+  only the nets beside them, ended with 86. Before the swap stage its
+  extracted setup read -3.9 ps at SS and hold -3.5 ps at FF, with 38 slew
+  pins over the limit. The swap stage then aborted in OpenSTA, because its
+  setup step read path ends that its first swap had freed, so the chain
+  stopped there and the run's sign-off was not reached. The fixed stage,
+  run on a copy, met setup (+5.6 ps) and left hold at -0.7 ps at FF, 36
+  slew pins and 56 clock pins over 60 ps at TT (133.4 ps on a request-store
+  leaf that still spans 69 um after its split). The tree of this placement
+  is worse than that of `release_1_0`, and splitting leaves until narrow
+  (run `cts8`) made the latest `pclk` sink 26.6 ps later.
 - Three mutants survive the bench, each because the specification leaves
   its effect invisible at the ports: a bank's service order between slots
   (stated as free), a FIFO clock gate's test enable (flip-flop contents
