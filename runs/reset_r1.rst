@@ -127,6 +127,31 @@ tree of this placement is therefore worse than that of ``release_1_0``
 (0 pins over, 58.839 ps), and no swap shortens a wire. The attempt to split
 such leaves further is recorded as ``cts8`` in ``runs/clock_trees.rst``.
 
+Reroute of a window at the corner
+---------------------------------
+
+The route fix routes again only the nets that the markers name. On a copy
+of the filled database (variant ``rescue``, 6 threads), the same stage
+was given every net whose global-route guides touch a window of 10.5 by
+9.5 um around the markers, (175, 129) to (185.5, 138.5) um, 259 nets in
+all. The violations fell from 631 after the first pass to 2 at iteration
+45, rose to 11 and stood at 3 at iteration 60 of 64, when this record was
+written with the run still going::
+
+   violation type: Metal Spacing
+   	srcs: net:clknet_4_15__leaf_pclk_core_regs inst:u_candidate_output.u_candidate_queue.g_ram\[1\].u_sram.u_macro
+   	bbox = (182.3920, 135.8460) - (182.4070, 135.8640) on Layer M2
+   violation type: Metal Spacing
+   	srcs: obstruction: ... net:ho_data[29]
+   	bbox = (182.5120, 136.1520) - (182.5130, 136.1800) on Layer M4
+
+What is left is spacing to the SRAM's own edge at x = 182.4 um, about 1.1 um
+west of the notch's inner corner at (183.5, 137.2) um, where the hand-off
+wires reach the ``ho_data`` pins. Routing more nets does not widen that
+channel. The cause lies in the floorplan, and a routing blockage or a
+pin spacing at that corner, within the frozen slots, is the next thing to
+try.
+
 What was not reached
 --------------------
 

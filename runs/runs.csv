@@ -38,3 +38,4 @@ eco_rel2,slew ECO with nothing to repair,+7.1,0.0,+0.0,,,,"the same stage on eco
 reset_r1,whole make signoff from a clean checkout (to the swap stage),-3.9,-5.3,-3.5,0,86,,"8 threads, commit d999384 (reset fixes) moved to dc6d94b during routing; pclk 347.0 to 436.8 ps at SS on placement estimates, 5893 hold buffers at the tree; +34.8 ps at global route (FIFO read path); detailed route 126 min with 3 markers beside g_ram[1], route fix 5 nets and 86 markers; setup and hold are the swap stage's extracted figures before it; the swap stage aborted in OpenSTA after one setup swap (path ends read after the graph update, since fixed); sign-off not reached"
 cts8,clock tree,,,,,,,"on the placed database of reset_r1, every leaf split until it spans 24 um or less: 559 splits, pclk 346.2 to 463.4 ps at SS on placement estimates against 347.0 to 436.8 ps with one split; stopped before repair, not kept"
 swaptest,threshold-voltage swaps,+5.6,,-0.7,,86,,"the fixed flow/eco_swap.tcl on reset_r1's route fix database: 6 swaps for setup, 7 for hold, 4 for clock slew; 56 of 10868 clock pins over 60 ps at TT, worst 133.4 ps; 36 slew pins over"
+rescue,route fix of a window,,,,,3,,"reset_r1's filled database with every net whose guides touch (175,129)-(185.5,138.5) um routed again (259 nets): 631 violations after the first pass, 2 at iteration 45, 3 at iteration 60 of 64 when recorded, all on spacing to g_ram[1]'s edge at x = 182.4 um near the notch corner"

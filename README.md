@@ -230,7 +230,10 @@ Open items, each with its figure in `signoff/pending`:
   slew pins and 56 clock pins over 60 ps at TT (133.4 ps on a request-store
   leaf that still spans 69 um after its split). The tree of this placement
   is worse than that of `release_1_0`, and splitting leaves until narrow
-  (run `cts8`) made the latest `pclk` sink 26.6 ps later.
+  (run `cts8`) made the latest `pclk` sink 26.6 ps later. Routing again
+  all 259 nets of a 10.5 by 9.5 um window at the corner still left 3
+  markers at iteration 60, each on spacing to the SRAM's edge about 1.1 um
+  from the notch, so the cause lies in the floorplan of that corner.
 - Three mutants survive the bench, each because the specification leaves
   its effect invisible at the ports: a bank's service order between slots
   (stated as free), a FIFO clock gate's test enable (flip-flop contents
