@@ -109,12 +109,12 @@ foreach clock {pclk lclk} {
 # span more than 24 um is split at the median of its longer side into two
 # leaves of the same buffer, side by side on the same input net, which
 # keeps the level count and shortens each wire.
-set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
-set split_count 0
-foreach inst [$block getInsts] {
-    if {![string match "clkbuf_leaf_*" [$inst getName]]} {
-        continue
-    }
+set ::pfe_split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+set ::pfe_split_count 0
+
+# Split one leaf when its flops span more than the limit
+proc pfe_split_leaf {inst limit min_sinks} {
+    set block [ord::get_db_block]
     set net [[$inst findITerm Y] getNet]
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -123,21 +123,21 @@ foreach inst [$block getInsts] {
             lappend sinks [list $x $y $iterm]
         }
     }
-    if {[llength $sinks] < 8} {
-        continue
+    if {[llength $sinks] < $min_sinks} {
+        return 0
     }
     set xs [lsort -integer [lmap sink $sinks {lindex $sink 0}]]
     set ys [lsort -integer [lmap sink $sinks {lindex $sink 1}]]
     set width [expr {[lindex $xs end] - [lindex $xs 0]}]
     set height [expr {[lindex $ys end] - [lindex $ys 0]}]
-    if {$width + $height <= 24 * [$block getDbUnitsPerMicron]} {
-        continue
+    if {$width + $height <= $limit * [$block getDbUnitsPerMicron]} {
+        return 0
     }
     set axis [expr {$width >= $height ? 0 : 1}]
     set sorted [lsort -integer -index $axis $sinks]
     set half [expr {[llength $sorted] / 2}]
-    set buffer [odb::dbInst_create $block $split_master "clkbuf_split_$split_count"]
-    set split_net [odb::dbNet_create $block "clknet_split_$split_count"]
+    set buffer [odb::dbInst_create $block $::pfe_split_master "clkbuf_split_$::pfe_split_count"]
+    set split_net [odb::dbNet_create $block "clknet_split_$::pfe_split_count"]
     $split_net setSigType CLOCK
     [$buffer findITerm A] connect [[$inst findITerm A] getNet]
     [$buffer findITerm Y] connect $split_net
@@ -157,9 +157,38 @@ foreach inst [$block getInsts] {
         $driver setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
         $driver setPlacementStatus PLACED
     }
-    incr split_count
+    incr ::pfe_split_count
+    return 1
 }
-puts "cts_done: $split_count leaves split"
+
+foreach inst [$block getInsts] {
+    if {[string match "clkbuf_leaf_*" [$inst getName]]} {
+        pfe_split_leaf $inst 24 8
+    }
+}
+puts "cts_done: $::pfe_split_count leaves split"
+
+# Split the halves that are still wide
+# The builder leaves some gated leaves of the request store over 100 um
+# wide, and one split left a leaf of 20 flops over 69 by 29 um in run
+# reset_r1, whose clock pins read up to 133.4 ps of slew at TT. Splitting
+# every leaf down to 24 um (run cts8) put 436 more buffers on the nets
+# above the leaves and made the latest pclk sink 26.6 ps later. So only
+# the halves that still span more than 48 um, twice the first limit, are
+# split again, until none does: about 60 leaves on that placement.
+set first_splits $::pfe_split_count
+for {set round 0} {$round < 4} {incr round} {
+    set before $::pfe_split_count
+    foreach inst [$block getInsts] {
+        if {[string match "clkbuf_leaf_*" [$inst getName]] || [string match "clkbuf_split_*" [$inst getName]]} {
+            pfe_split_leaf $inst 48 4
+        }
+    }
+    if {$::pfe_split_count == $before} {
+        break
+    }
+}
+puts "cts_done: [expr {$::pfe_split_count - $first_splits}] wide halves split again"
 
 # Hang each SRAM clock pin beside the nearest register leaf
 # A leaf is a buffer output that drives flop clock pins and traces back
@@ -208,7 +237,12 @@ puts "cts_done: [llength $leaves] register leaves"
 # of the leaf's input net, took 87 ps and arrived 50 ps after the flops. A
 # BUFx16f beside the leaf buffer shares the leaf's input wire and drives
 # the SRAM pin over the leaf's distance. Fed one level higher (run cts5),
-# the SRAM arrivals spread over 105 ps at SS.
+# the SRAM arrivals spread over 105 ps at SS. Beside the leaf buffer, the
+# buffers of run reset_r1 drove up to 51 um of wire, and four SRAM clock
+# pins read 65.8 to 80.2 ps of slew at TT. A wire's delay and slew grow
+# with the square of its length, so the buffer now stands halfway between
+# the leaf buffer and the SRAM pin: the leaf's input net and the SRAM
+# buffer each drive half of the distance.
 set sram_buffer [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set sram_count 0
 foreach {name root} $::pfe_sram_clocks {
@@ -242,9 +276,9 @@ foreach {name root} $::pfe_sram_clocks {
     [$buffer findITerm A] connect $parent
     [$buffer findITerm Y] connect $net
     $clock_pin connect $net
-    # Beside the leaf buffer; legalized with the repair buffers
+    # Halfway to the SRAM pin; legalized with the repair buffers
     lassign [$leaf_driver getLocation] x y
-    $buffer setLocation $x $y
+    $buffer setLocation [expr {($x + [$pin_box xCenter]) / 2}] [expr {($y + [$pin_box yCenter]) / 2}]
     $buffer setPlacementStatus PLACED
     puts "cts_done: $name on its own buffer from [$parent getName], leaf [$best getName] [expr {$best_distance / 1000.0}] um away"
     incr sram_count

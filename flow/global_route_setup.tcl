@@ -38,6 +38,54 @@ puts "global_route_setup: $port_buffers scan ports buffered"
 detailed_placement
 global_connect
 
+# Close the slot at the inner corner of the L
+# The candidate queue SRAM of the corner slot ends 0.12 um west of the
+# notch's keep-out and 0.22 um below it, so on the layers that the SRAM
+# blocks a diagonal slot joins the cell-free strip east of the SRAM to the
+# halo above it. No legal wire fits through it, but global route counted
+# its tracks, and in run reset_r1 the detailed router left its last
+# spacing markers there on the ho_data wires that it sent through it
+# (runs/reset_r1.rst). The slot and the top 1 um of the strip below it are
+# blocked on the SRAM's blocked layers, so those wires climb over the SRAM
+# on M5 and above. The strip holds no cells.
+set notch_keepout ""
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "M1" && [$box xMax] == [[$block getDieArea] xMax]
+        && [$box yMax] == [[$block getDieArea] yMax]} {
+        set notch_keepout $box
+    }
+}
+if {$notch_keepout eq ""} {
+    error "global_route_setup: no notch keep-out on M1"
+}
+set corner_x [$notch_keepout xMin]
+set corner_y [$notch_keepout yMin]
+set corner_blocks 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set box [$inst getBBox]
+    if {abs([$box xMax] - $corner_x) > $dbu || abs([$box yMax] - $corner_y) > $dbu} {
+        continue
+    }
+    set layers {}
+    foreach shape [[$inst getMaster] getObstructions] {
+        lappend layers [$shape getTechLayer]
+    }
+    foreach layer [lsort -unique $layers] {
+        odb::dbObstruction_create $block $layer \
+            [expr {[$box xMax] - round(0.2 * $dbu)}] [expr {[$box yMax] - $dbu}] \
+            [expr {$corner_x + round(0.4 * $dbu)}] [expr {$corner_y + round(0.2 * $dbu)}]
+        incr corner_blocks
+    }
+    puts "global_route_setup: corner slot beside [$inst getName] blocked on [llength [lsort -unique $layers]] layers"
+}
+if {$corner_blocks == 0} {
+    error "global_route_setup: no SRAM ends at the notch's inner corner"
+}
+
 # Set routing layers and capacity
 # M2 and M3 carry the cell pins and the SRAM pin escapes, so they keep more
 # room for the detailed router than the stock 0.25. The upper layers give
