@@ -238,3 +238,84 @@ latest sink came 26.6 ps later. The change was not kept. Its clock-pin
 slew was not measured, because the variant was not routed. A split that
 adds a level below the leaf, with the new buffers fed from the old leaf
 buffer instead of its parent, was not tried.
+
+Wide halves split again, SRAM buffers halfway (``cts9``)
+--------------------------------------------------------
+
+Two changes to ``flow/cts_done.tcl``, both aimed at the wire that a clock
+driver sees, were run on the placed database of ``reset_r1`` (variant
+``cts9``, 6 threads, through the tree's repair):
+
+- After the first split, each leaf half that still spans more than 48 um of
+  half perimeter, twice the first limit, with at least 4 flip-flops, is
+  split again, until none does. On this placement 89 leaves or halves
+  spanned more than 40 um after one split, 62 more than 48 um, and the
+  widest request-store leaf 141.8 um. The second pass split 121 halves
+  against the 436 extra splits of ``cts8``.
+- Each SRAM clock buffer stands halfway between its leaf buffer and the
+  SRAM's clock pin, not beside the leaf buffer, so the leaf's input net and
+  the SRAM buffer each drive half of the distance. With the new halves as
+  candidates the nearest leaves of the 18 SRAMs are 4.6 to 44.5 um away,
+  against up to 51.8 um in ``reset_r1``.
+
+Clock-pin slew at TT on placement estimates comes from
+``flow/report_clock_slew.tcl`` (typical libraries, clock wires on M5, the
+flow constraints) on each tree's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Clock pins over 50 ps
+     - Over 60 ps
+     - Worst, ps
+     - Worst SRAM clock pin, ps
+     - Routed result
+   * - ``release_1_0``
+     - 30
+     - 14
+     - 71.8
+     - 58.2
+     - 0 over 60 ps, worst 58.8 ps
+   * - ``reset_r1``
+     - 49
+     - 14
+     - 90.6
+     - 90.6
+     - 56 over 60 ps, worst 133.4 ps (``swaptest``)
+   * - ``cts9``
+     - 0
+     - 0
+     - 49.1
+     - 42.4
+     - run ``reset_r2``
+
+The estimate does not rank the routed results in full: ``release_1_0`` and
+``reset_r1`` both read 14 pins over 60 ps here and ended at 0 and 56 after
+routing. It does show that ``cts9`` removes the tail that both had.
+
+At SS on the same estimates, after the post hook and before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - ``pclk`` sinks, ps
+     - ``pclk`` tree mean, ps
+     - ``lclk`` sinks, ps
+     - Hold buffers of the tree's repair
+   * - ``reset_r1``
+     - 347.0 to 436.8
+     - 371.9
+     - 264.0 to 295.2
+     - 5,893
+   * - ``cts9``
+     - 346.9 to 429.5
+     - 375.2
+     - 259.2 to 295.2
+     - 5,882
+
+The 121 extra buffers on the nets above the leaves moved the tree's mean
+3.3 ps later, and the latest sink came 7.3 ps earlier. The changes went into
+run ``reset_r2``, whose clock tree stage, on the same placement, printed the
+same figures.

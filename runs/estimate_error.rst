@@ -139,55 +139,15 @@ Bank 15, stage by stage
 -----------------------
 
 ``grant_lane[7]`` is placed at x = 115 um, the select gates of this path at
-x = 22 to 31 um inside the request store (which spans x = 1 to 212 um), and
-``read_bit[4]`` at x = 278 um beside the bank's SRAM. The path crosses about
-350 um of the block and its nets hold 660 um of routed wire. The grant fans
-out through three buffers (6, 43 and 24 loads). Each entry gives the estimate
-and then the extraction, and the net is the one that the stage drives:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Stage
-     - Net
-     - Load (fF)
-     - Slew at the load (ps)
-     - Cell + net delay (ps)
-   * - ``grant_lane[7]`` clock pin
-     -
-     -
-     -
-     - arrival 420.3 / 399.9
-   * - ``place23097`` BUFx10
-     - 43 loads, 189 um on M2 to M6
-     - 54.1 / 60.0
-     - 101 / 117
-     - 75.4 / 82.3
-   * - ``place23096`` BUFx5
-     - 24 loads, 95 um, mostly M3 and M4
-     - 28.2 / 31.1
-     - 108 / 140
-     - 85.7 / 98.6
-   * - ``place17158`` BUFx3
-     - 1 load, 118 um on M5 and M4
-     - 22.0 / 26.8
-     - 113 / 150
-     - 77.7 / 88.9
-   * - ``_133006_`` AOI21x1
-     - 1 load, 25 um on M5
-     - 5.6 / 7.7
-     - 81 / 100
-     - 67.5 / 89.1
-   * - Data path, clock pin to D
-     -
-     -
-     -
-     - 774.2 / 836.6
-   * - ``read_bit[4]`` clock pin
-     -
-     -
-     -
-     - arrival 375.0 / 336.1
+x = 22 to 31 um inside the request store, and ``read_bit[4]`` at x = 278 um
+beside the bank's SRAM, so the path crosses about 350 um of the block on
+660 um of routed wire. The grant fans out through three buffers (6, 43 and
+24 loads). Estimate against extraction, stage by stage: ``place23097``
+(BUFx10, 43 loads on 189 um) 75.4 / 82.3 ps, ``place23096`` (BUFx5, 24
+loads on 95 um) 85.7 / 98.6 ps, ``place17158`` (BUFx3, one load over
+118 um) 77.7 / 88.9 ps with 113 / 150 ps of slew at its load, and
+``_133006_`` (AOI21x1, 25 um) 67.5 / 89.1 ps. The data path from clock pin
+to D reads 774.2 / 836.6 ps.
 
 The wire is not longer than global route planned. Over the 178 nets of the
 failing paths and the slew pins that have at least 20 um of global route,
@@ -268,64 +228,11 @@ Slew
 The 66 pins over the limit sit on six nets. Global-route repair saw every one
 between 279 and 312 ps, under the 320 ps limit, and ran ``repair_design``
 without margins, because ORFS passes ``-slew_margin`` and ``-cap_margin`` only
-when ``SLEW_MARGIN`` and ``CAP_MARGIN`` are set and the flow sets neither.
+when ``SLEW_MARGIN`` and ``CAP_MARGIN`` are set and the flow set neither.
 Extracted slew is 1.15 times the estimate at the median, 1.24 times at p90 and
-1.33 times at worst. Each pair in the table gives the estimate and then the
-extraction.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Net
-     - Driver
-     - Loads
-     - Routed / pin to pin (um)
-     - Load C (fF)
-     - Worst slew (ps)
-     - Pins over
-   * - ``_017375_``
-     - AND3x1
-     - 1
-     - 104 / 103
-     - 18.5 / 24.1
-     - 296 / 392
-     - 1
-   * - ``net17407``
-     - BUFx6f
-     - 45
-     - 147 / 78
-     - 62.4 / 63.6
-     - 312 / 378
-     - 34
-   * - ``_017351_``
-     - OR3x1
-     - 1
-     - 100 / 98
-     - 17.6 / 23.0
-     - 279 / 370
-     - 1
-   * - ``_005851_``
-     - bank 8 ``grant_lane[3]`` (SDFHx1)
-     - 4
-     - 107 / 91
-     - 22.1 / 27.6
-     - 283 / 353
-     - 5
-   * - ``_093673_``
-     - INVx1
-     - 16
-     - 87 / 81
-     - 20.2 / 22.2
-     - 312 / 345
-     - 17
-   * - ``_010494_``
-     - bank 7 ``grant_table`` (SDFHx1)
-     - 7
-     - 103 / 82
-     - 22.3 / 26.5
-     - 282 / 335
-     - 8
-
+1.33 times at worst. The six nets are 87 to 147 um long, driven by x1 gates,
+a BUFx6f with 45 loads (34 of the pins) and two grant registers; estimated
+against extracted worst slew they read 279 to 312 ps against 335 to 392 ps.
 Bank 8's grant register drives its 107 um net directly, and its clock to
 output delay grows from 180 to 207 ps on extraction, the largest single stage
 error of the failing paths.
@@ -410,9 +317,9 @@ The fixes, by stage:
    the grant fanout tree so that each slot's select gets its own copy of the
    grant lane. Neither was tried.
 
-``scripts/compare_estimate.tcl`` measures the error again on a new layout.
-Run it once on the global-route database, then on the routed database with
-the SPEF and the first run's table as reference::
+``scripts/compare_estimate.tcl`` measures the error again on a new layout,
+once on the global-route database, then on the routed database with the
+SPEF and the first run's table as reference::
 
    PFE_ROOT=. PFE_ESTIMATE_ODB=.../5_1_grt.odb PFE_ESTIMATE_OUT=estimate.tsv \
        openroad -no_init -no_splash -exit -threads 1 scripts/compare_estimate.tcl

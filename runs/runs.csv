@@ -39,3 +39,4 @@ reset_r1,whole make signoff from a clean checkout (to the swap stage),-3.9,-5.3,
 cts8,clock tree,,,,,,,"on the placed database of reset_r1, every leaf split until it spans 24 um or less: 559 splits, pclk 346.2 to 463.4 ps at SS on placement estimates against 347.0 to 436.8 ps with one split; stopped before repair, not kept"
 swaptest,threshold-voltage swaps,+5.6,,-0.7,,86,,"the fixed flow/eco_swap.tcl on reset_r1's route fix database: 6 swaps for setup, 7 for hold, 4 for clock slew; 56 of 10868 clock pins over 60 ps at TT, worst 133.4 ps; 36 slew pins over"
 rescue,route fix of a window,,,,,3,,"reset_r1's filled database with every net whose guides touch (175,129)-(185.5,138.5) um routed again (259 nets): 631 violations after the first pass, 2 at iteration 45, 3 at iteration 60 of 64 when recorded, all on spacing to g_ram[1]'s edge at x = 182.4 um near the notch corner"
+cts9,clock tree,-0.4,,-2.0,,,,"on the placed database of reset_r1, halves over 48 um split again (121) and SRAM buffers halfway to their pins: pclk 346.9 to 429.5 ps at SS on placement estimates (reset_r1 347.0 to 436.8), clock pins at TT on placement estimates 0 over 50 ps, worst 49.1 ps (reset_r1 49 and 90.6 ps); 5882 hold buffers; kept"
