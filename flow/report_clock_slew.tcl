@@ -12,15 +12,8 @@
 
 set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]
 set platform $flow_home/platforms/asap7
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-    foreach name [list AO_${vt}_TT_nldm_211120.lib.gz INVBUF_${vt}_TT_nldm_220122.lib.gz \
-                      OA_${vt}_TT_nldm_211120.lib.gz SEQ_${vt}_TT_nldm_220123.lib \
-                      SIMPLE_${vt}_TT_nldm_211120.lib.gz] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source $::env(PFE_ROOT)/scripts/corner_libraries.tcl
+pfe_read_corner_libraries $platform TT report_clock_slew
 read_db $::env(PFE_CLOCK_SLEW_ODB)
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5

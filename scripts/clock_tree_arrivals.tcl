@@ -8,24 +8,8 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set platform $flow_home/platforms/asap7
 
 # Read the corner's libraries
-# The SRAM has a single typical view, which every corner shares.
-source $platform/liberty_suppressions.tcl
-set lib_dir $platform/lib/NLDM
-set libraries {}
-foreach vt {LVT RVT SLVT} {
-    foreach name [list AO_${vt}_${corner}_nldm_211120.lib.gz INVBUF_${vt}_${corner}_nldm_220122.lib.gz \
-                      OA_${vt}_${corner}_nldm_211120.lib.gz SEQ_${vt}_${corner}_nldm_220123.lib \
-                      SIMPLE_${vt}_${corner}_nldm_211120.lib.gz] {
-        lappend libraries $lib_dir/asap7sc7p5t_$name
-    }
-}
-lappend libraries $lib_dir/fakeram_256x64.lib
-foreach library $libraries {
-    if {![file exists $library]} {
-        error "clock_tree_arrivals: $library is missing"
-    }
-    read_liberty $library
-}
+source $root/scripts/corner_libraries.tcl
+pfe_read_corner_libraries $platform $corner clock_tree_arrivals
 
 read_db $::env(PFE_CLOCK_ODB)
 

@@ -6,15 +6,8 @@ set flow_home [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/
 set platform $flow_home/platforms/asap7
 
 # Read the slow corner's libraries
-source $platform/liberty_suppressions.tcl
-foreach vt {LVT RVT SLVT} {
-    foreach name [list AO_${vt}_SS_nldm_211120.lib.gz INVBUF_${vt}_SS_nldm_220122.lib.gz \
-                      OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib \
-                      SIMPLE_${vt}_SS_nldm_211120.lib.gz] {
-        read_liberty $platform/lib/NLDM/asap7sc7p5t_$name
-    }
-}
-read_liberty $platform/lib/NLDM/fakeram_256x64.lib
+source $root/scripts/corner_libraries.tcl
+pfe_read_corner_libraries $platform SS compare_estimate
 read_db $::env(PFE_ESTIMATE_ODB)
 
 # Read the flow constraints on the built tree
