@@ -204,6 +204,21 @@ sdc {
     read_corner SS
     load_parasitics
     set ::clock_tree_built 1
+    # Clock the registers behind the OCC gates in func
+    # test_mode holds each gate's enable at 1, which disables the ICG's only
+    # rising clock arc in OpenSTA. The registers behind the gates then have no
+    # clock arrival, and the port budgets took their reference from the OCC's
+    # own flops on the raw clock (the two u_scan_en_sync synchronizers in
+    # run release_1_0). A rising case value on the enables keeps the arc, so
+    # the budgets count from the trees' registers as in sign-off, and the
+    # written SDC keeps the case for its reader.
+    if {$mode eq "func"} {
+        set enables [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*" {u_lclk_occ.u_gate/* u_pclk_occ.u_gate/*}] -filter "lib_pin_name == ENA"]
+        if {[llength $enables] != 2} {
+            error "write_views: found [llength $enables] OCC gate enables instead of 2"
+        }
+        set_case_analysis rising $enables
+    }
     source $::env(VIEWS_ROOT)/constraints/$mode.sdc
 
     # Write the mode for hand-off
@@ -215,6 +230,11 @@ sdc {
     file delete $sdc.written
     set file [open $sdc w]
     puts $file "# Pollock-PFE $mode mode, written by flow/write_views.tcl from constraints/$mode.sdc"
+    if {$mode eq "func"} {
+        puts $file "# The rising case values on the two OCC gate enables keep each ICG's clock arc in"
+        puts $file "# OpenSTA while test_mode holds the enables at 1, so the registers behind the gates"
+        puts $file "# stay clocked."
+    }
     puts $file "set_units -time ps -capacitance fF"
     puts $file [join $lines \n]
     puts $file "# Clock-gating checks"

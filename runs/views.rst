@@ -174,7 +174,14 @@ Not checked
   reader that derates the model again counts the variation twice.
 * ``fakeram_256x64.lib`` has only a typical view, so every corner's model
   times the SRAMs with typical data.
-* In the written func SDC the port budgets refer to OCC flops on the raw
-  clocks (``u_lclk_occ.pulse_count[1]`` and ``u_pclk_occ.u_scan_en_sync``),
-  because the registers behind the OCC gates look unclocked there too. The
-  capture SDC refers to registers of the trees.
+* In the func SDC written for release 1.0 the port budgets refer to OCC
+  flops on the raw clocks (the two ``u_scan_en_sync`` synchronizers),
+  because test_mode holds each OCC gate's enable at 1, which disables the
+  ICG's rising clock arc in OpenSTA, so the registers behind the gates had
+  no clock arrival. The capture SDC refers to registers of the trees. The
+  SDC step now sets a rising case value on the two enables in func before
+  it reads the mode, as the model step does, and writes it into the SDC
+  with a comment. On the database and SPEF of ``release_1_0`` the func SDC
+  written so refers to a beat FIFO register for ``lclk``, a table bank
+  register for ``pclk`` and a register bridge register for ``rclk``. The
+  whole views were not written again for that run.
