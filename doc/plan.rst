@@ -703,10 +703,13 @@ Below the roots, four levels of BUFx12 and BUFx16f SLVT buffers reach the
 leaves, each a BUFx12 for up to 40 flip-flops within 70 um. A leaf whose
 flip-flops span more than 24 um of half perimeter is split into two leaves
 of the same level, because the leaf's routed wire, not its buffer, sets the
-slew at the far flip-flop. The 24 clock gates of the request store and the
-beat FIFO (ICGx4 SLVT) drive subtrees of their own that the tree builder
-balances against the register tree. Each SRAM clock pin has a BUFx16f of
-its own beside the nearest leaf's buffer, fed from the leaf's input net.
+slew at the far flip-flop, and a half that still spans more than 48 um is
+split again until none does. The 24 clock gates of the request store and
+the beat FIFO (ICGx4 SLVT) drive subtrees of their own that the tree
+builder balances against the register tree, and leaves some of their
+leaves over 100 um wide. Each SRAM clock pin has a BUFx16f of its own, fed
+from the nearest leaf's input net and placed halfway between that leaf's
+buffer and the SRAM pin, so that neither net drives the whole distance.
 The OCC's own flip-flops take the raw clock through delay buffers that
 bring them to the tree's mean arrival. Clock wires are estimated on M5
 while the trees are built.

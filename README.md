@@ -172,11 +172,14 @@ The flow's stages after placement are these:
   gate takes its pin's net directly, every clock gate is ICGx4 SLVT, the
   tree is built with sink clusters of up to 40 flops within 70 um, the
   register tree's fanout-one root buffer is bypassed, leaves wider than
-  24 um are split, each SRAM clock pin gets a BUFx16f beside its nearest
-  leaf buffer, the OCC's own flops are brought to the tree's mean, the
+  24 um are split and halves still wider than 48 um split again, each SRAM
+  clock pin gets a BUFx16f halfway between its nearest leaf buffer and the
+  pin, the OCC's own flops are brought to the tree's mean, the
   constraints are read again so that the port budgets follow the tree, and
   setup and hold are repaired at the slow and fast corners.
-- Global route: the scan ports get their port buffers, then routing and
+- Global route: the scan ports get their port buffers, the slot between
+  the candidate queue's corner SRAM and the notch is blocked on the SRAM's
+  blocked layers (`runs/reset_r1.rst`), then routing and
   repair on the global-route parasitics with margins of 65 ps of setup, 25%
   of slew and 20% of capacitance, derived from the estimate's error on
   `route_r3` (`runs/estimate_error.rst`).
