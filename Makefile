@@ -78,12 +78,13 @@ place: flow-place
 -include scripts/signoff_checks.mk
 
 # Whole chain: layout to GDS with the nets beside the route stage's markers
-# routed again, the threshold-voltage swaps and the slew ECO on the routed
-# database, hand-off views, own checks and sign-off
+# routed again, the threshold-voltage swaps, the clock-pin ECO and the slew
+# ECO on the routed database, hand-off views, own checks and sign-off
 signoff:
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-route
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-route-fix
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-eco-swap
+	$(MAKE) --no-print-directory -f flow/flow.mk flow-eco-clock
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-eco-slew
 	$(MAKE) --no-print-directory -f flow/flow.mk flow-finish
 	$(MAKE) --no-print-directory views

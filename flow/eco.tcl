@@ -1,8 +1,13 @@
 # Routed-database ECO
 # With PFE_ECO_REPAIR = 0 the stage repairs nothing and only routes again
-# the nets beside the route stage's markers, and with PFE_ECO_REPAIR =
-# design it repairs slew and capacitance only. PFE_ECO_INPUT and PFE_ECO_STEM
-# name the database that it starts from and the stem of what it writes.
+# the nets beside the route stage's markers, with PFE_ECO_REPAIR = clock it
+# only moves clock pins over the typical corner's bar to a nearer leaf, and
+# with PFE_ECO_REPAIR = design it repairs slew and capacitance only.
+# PFE_ECO_INPUT and PFE_ECO_STEM name the database that it starts from and
+# the stem of what it writes. The clock and design modes write a verdict
+# file, ${stem}_verdict.txt, that reads keep only when the extracted result
+# is no worse than the input (see the end of the script), and the make
+# targets take the result on only then.
 
 if {![info exists ::env(PFE_ECO_REPAIR)]} {
     set ::env(PFE_ECO_REPAIR) 1
@@ -25,6 +30,7 @@ pfe_extract $::env(RESULTS_DIR)/$::env(PFE_ECO_INPUT) ${stem}_before
 set ::clock_tree_built 1
 read_sdc $::env(PFE_SDC_FILE)
 pfe_report before
+set pfe_before [pfe_figures]
 
 # Record each cell's master and place, and each net's pins
 remove_fillers
@@ -56,7 +62,74 @@ set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$::env(MAX_ROUTING_LAYER) 0.10
 global_route -start_incremental
 
-if {$::env(PFE_ECO_REPAIR) ne "0"} {
+if {$::env(PFE_ECO_REPAIR) eq "clock"} {
+    # Move each clock pin over the typical corner's bar to a nearer leaf
+    # A leaf that a split left with a few flip-flops far apart cannot be
+    # helped by a swap: in run reset_r2 one request-store flip-flop hung
+    # 57 um from its leaf buffer, on a leaf of two flip-flops 77 um apart,
+    # and read 77.9 ps at TT against 60. Its clock pin moves to the output
+    # of the nearest leaf buffer on the same input net, which is a buffer of
+    # the same level under the same clock gate, so the pin keeps its place
+    # in the tree. Both nets are then routed again with the changed ones.
+    proc pfe_distance {inst x y} {
+        lassign [$inst getLocation] bx by
+        return [expr {abs($bx - $x) + abs($by - $y)}]
+    }
+    set moved 0
+    set over [pfe_clock_pins_tt ${stem}_before "before"]
+    foreach name $over {
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        if {[[$inst getMaster] isBlock]} {
+            puts "eco: $name is an SRAM clock pin, not moved"
+            continue
+        }
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        set net [$iterm getNet]
+        set driver ""
+        foreach other [$net getITerms] {
+            if {[$other isOutputSignal]} { set driver [$other getInst] }
+        }
+        if {$driver eq "" || ![string match "BUF*" [[$driver getMaster] getName]]} {
+            puts "eco: $name has no buffer as its clock driver, not moved"
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best $driver
+        set best_distance [pfe_distance $driver $x $y]
+        foreach sibling [[[$driver findITerm A] getNet] getITerms] {
+            set buffer [$sibling getInst]
+            if {![$sibling isInputSignal] || ![string match "BUF*" [[$buffer getMaster] getName]]} {
+                continue
+            }
+            set output [[$buffer findITerm Y] getNet]
+            set flops 0
+            foreach load [$output getITerms] {
+                if {[$load isInputSignal] && [[$load getMTerm] getName] eq "CLK"} { incr flops }
+            }
+            if {$flops > 0 && [pfe_distance $buffer $x $y] < $best_distance} {
+                set best $buffer
+                set best_distance [pfe_distance $buffer $x $y]
+            }
+        }
+        if {$best eq $driver} {
+            puts "eco: $name has no nearer leaf, not moved"
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [[$best findITerm Y] getNet]
+        puts "eco: $name moved from [$driver getName], [expr {[pfe_distance $driver $x $y] / 1000.0}] um away, to [$best getName], [expr {$best_distance / 1000.0}] um away"
+        incr moved
+    }
+    puts "eco: $moved clock pins moved to a nearer leaf"
+    dict set pfe_before clock_pins [llength $over]
+    if {$moved == 0} {
+        pfe_verdict unchanged "no clock pin moved"
+        exit
+    }
+}
+
+if {$::env(PFE_ECO_REPAIR) ni {0 clock}} {
     # Repair slew and capacitance, then setup, then hold
     # A net that the repair changes loses its extracted parasitics, and without
     # a source for new ones it is timed on wire-load models (EST-0027), which
@@ -151,6 +224,9 @@ foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
 }
 close $file
 puts "eco: $marked nets beside the route stage's markers"
+set file [open $route_report]
+set pfe_markers [regexp -all -line {^violation type} [read $file]]
+close $file
 
 # Remove the touched nets' wires and route them globally
 dict for {name net} $touched {
@@ -235,3 +311,39 @@ orfs_write_sdc $::env(RESULTS_DIR)/$stem.sdc
 # Judge the result on its own extraction
 pfe_extract $::env(RESULTS_DIR)/$stem.odb ${stem}_after
 pfe_report after
+
+# Keep the result only where it is no worse
+# In run reset_r2 the slew repair buffered a net of 44 loads on its
+# placement estimate, and once routed the new net's pins read up to 338 ps
+# at SS and setup fell from +5.8 to -15.0 ps. So a clock or design ECO is
+# kept only when setup at SS and hold at both corners stay at zero or
+# above, or no lower than before where they were below, the slew
+# violations are no more than before, the route adds no violation, and a
+# clock ECO leaves fewer clock pins over the bar at TT.
+if {$::env(PFE_ECO_REPAIR) in {clock design}} {
+    set pfe_after [pfe_figures]
+    set reasons {}
+    foreach {key label} {setup "setup at SS" hold "hold"} {
+        set floor [expr {min(0.0, [dict get $pfe_before $key])}]
+        if {[dict get $pfe_after $key] < $floor} {
+            lappend reasons "$label [format %.1f [dict get $pfe_after $key]] ps below [format %.1f $floor] ps"
+        }
+    }
+    if {[dict get $pfe_after slew] > [dict get $pfe_before slew]} {
+        lappend reasons "[dict get $pfe_after slew] slew violations against [dict get $pfe_before slew]"
+    }
+    if {[info exists violations] && $violations > $pfe_markers} {
+        lappend reasons "$violations routing violations against $pfe_markers"
+    }
+    if {$::env(PFE_ECO_REPAIR) eq "clock"} {
+        set clock_pins [llength [pfe_clock_pins_tt ${stem}_after "after"]]
+        if {$clock_pins >= [dict get $pfe_before clock_pins]} {
+            lappend reasons "$clock_pins clock pins over the bar at TT against [dict get $pfe_before clock_pins]"
+        }
+    }
+    if {[llength $reasons]} {
+        pfe_verdict reject [join $reasons "; "]
+    } else {
+        pfe_verdict keep "no figure worse"
+    }
+}

@@ -227,54 +227,17 @@ foreach name [lsort -unique $pins] {
 puts "eco: [llength [lsort -unique $pins]] slew pins, $swapped drivers swapped"
 
 # Bring the clock-pin slew under sign-off's bar at the typical corner
-# Sign-off holds every register clock pin to PFE_CLOCK_SLEW_TT_PS at TT, a
-# corner that this session does not load. A session of its own reads the
-# typical libraries, the swapped database and the extraction (a swap moves
-# no wire), and lists the pins over the bar. On the clock net of each, the
-# tree's dummy loads, which drive nothing, step to the flavour with the
-# least input capacitance, and the driver steps to a faster one, while setup
-# stays met and hold stays where the swaps above left it.
-proc pfe_clock_slew_tt {round} {
-    set odb $::env(RESULTS_DIR)/5_4_swap_tt.odb
-    orfs_write_db $odb
-    set output [exec $::env(OPENROAD_EXE) -no_init -no_splash -threads $::env(NUM_CORES) -exit << "
-        foreach file {$::env(TYP_LIB_FILES)} {
-            read_liberty \$file
-        }
-        read_db $odb
-        set ::clock_tree_built 1
-        set ::env(PFE_ROOT) $::env(PFE_ROOT)
-        read_sdc $::env(PFE_SDC_FILE)
-        read_spef $::env(RESULTS_DIR)/5_4_swap_before.spef
-        set count 0
-        set worst 0.0
-        foreach pin \[all_registers -clock_pins\] {
-            incr count
-            set slew \[get_property \$pin slew_max\]
-            set worst \[expr {max(\$worst, \$slew)}\]
-            if {\$slew > $::env(PFE_CLOCK_SLEW_TT_PS)} {
-                puts \"pfe_tt: \[get_full_name \$pin\] \$slew\"
-            }
-        }
-        puts \"pfe_tt: \$count clock pins, worst \$worst\"
-    " 2>@stderr]
-    file delete $odb
-    if {![regexp -line {^pfe_tt: (\d+) clock pins, worst ([0-9.]+)$} $output -> count worst] || $count == 0} {
-        error "eco: the typical-corner session read no clock pins"
-    }
-    set over {}
-    foreach {- pin slew} [regexp -all -inline -line {^pfe_tt: (\S+) ([0-9.]+)$} $output] {
-        lappend over $pin
-        puts "eco: round $round, $pin at [format %.3f $slew] ps at TT"
-    }
-    puts "eco: round $round, [llength $over] of $count clock pins over $::env(PFE_CLOCK_SLEW_TT_PS) ps at TT, worst [format %.3f $worst] ps"
-    return $over
-}
-
+# A session of its own reads the typical libraries, the swapped database
+# and the extraction (a swap moves no wire), and lists the clock pins over
+# sign-off's bar (pfe_clock_pins_tt in flow/eco_extract.tcl). On the clock
+# net of each, the tree's dummy loads, which drive nothing, step to the
+# flavour with the least input capacitance, and the driver steps to a
+# faster one, while setup stays met and hold stays where the swaps above
+# left it.
 set ::pfe_hold_floor [expr {min(0.0, [worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
 set swapped 0
 for {set round 0} {$round < 4} {incr round} {
-    set over [pfe_clock_slew_tt $round]
+    set over [pfe_clock_pins_tt 5_4_swap_before "round $round"]
     if {![llength $over]} {
         break
     }

@@ -28,7 +28,7 @@ PFE_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	$(if $(PFE_RTL),PFE_RTL='$(PFE_RTL)') $(PFE_ORFS_ARGS)
 
 .PHONY: flow-synth flow-floorplan flow-place flow-place-repair flow-report-place flow-image flow-final-image ci-place ci-global-checks ci-legal-checks ci-early \
-	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-route-fix flow-eco flow-eco-swap flow-eco-slew flow-finish
+	flow-cts flow-report-cts flow-grt flow-report-grt flow-route flow-route-fix flow-eco flow-eco-swap flow-eco-clock flow-eco-slew flow-finish
 
 $(PFE_BUILD)/floorplan.mk: $(PFE_ROOT)/flow/floorplan.py
 	@mkdir -p $(PFE_BUILD)
@@ -154,15 +154,30 @@ flow-eco-swap: $(PFE_BUILD)/floorplan.mk
 	cp $(PFE_RESULTS)/5_4_swap.odb $(PFE_RESULTS)/5_route.odb
 	cp $(PFE_RESULTS)/5_4_swap.sdc $(PFE_RESULTS)/5_route.sdc
 
+# A routed-database ECO on the routed database whose result stands in for
+# it only when the stage's verdict reads keep (flow/eco.tcl)
+define pfe_eco_judged
+	rm -f $(PFE_RESULTS)/$(1)_verdict.txt
+	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) \
+		PFE_ECO_REPAIR=$(2) PFE_ECO_INPUT=5_route.odb PFE_ECO_STEM=$(1) PFE_ECO_MARKERS=5_4_fix_drc.rpt
+	cat $(PFE_RESULTS)/$(1)_verdict.txt
+	if grep -q '^keep:' $(PFE_RESULTS)/$(1)_verdict.txt; then \
+		cp $(PFE_RESULTS)/$(1).odb $(PFE_RESULTS)/5_route.odb; \
+		cp $(PFE_RESULTS)/$(1).sdc $(PFE_RESULTS)/5_route.sdc; \
+	fi
+endef
+
+# Move the clock pins that no swap brings under the bar
+# Each clock pin over the bar at TT moves to the nearest leaf of its level,
+# and the changed nets are routed.
+flow-eco-clock: $(PFE_BUILD)/floorplan.mk
+	$(call pfe_eco_judged,5_4_clock,clock)
+
 # Buffer the slew misses that no swap reaches
-# The routed-database ECO repairs slew and capacitance only, on the swapped
-# database, and routes the changed nets. Where nothing is over a limit, it
-# changes nothing and routes nothing.
+# The ECO repairs slew and capacitance only and routes the changed nets.
+# Where nothing is over a limit, it changes nothing and routes nothing.
 flow-eco-slew: $(PFE_BUILD)/floorplan.mk
-	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_slew \
-		PFE_ECO_REPAIR=design PFE_ECO_INPUT=5_route.odb PFE_ECO_STEM=5_4_slew PFE_ECO_MARKERS=5_4_fix_drc.rpt
-	cp $(PFE_RESULTS)/5_4_slew.odb $(PFE_RESULTS)/5_route.odb
-	cp $(PFE_RESULTS)/5_4_slew.sdc $(PFE_RESULTS)/5_route.sdc
+	$(call pfe_eco_judged,5_4_slew,design)
 
 # Fill, final report and GDS
 flow-finish: $(PFE_BUILD)/floorplan.mk
