@@ -95,9 +95,9 @@ reason = "Gray write pointer, one bit changes per lclk write."
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_beat_input.u_beat_fifo.read_gray", "u_beat_input.u_beat_fifo.read_binary[4]"]
+from = ["u_beat_input.u_beat_fifo.read_gray"]
 to = ["u_beat_input.u_beat_fifo.g_pointer_sync[*].u_read_sync.first_stage"]
-reason = "Gray read pointer, one bit changes per pclk read. Synthesis merges the top Gray bit with the equal top binary bit, so that register carries the binary name."
+reason = "Gray read pointer, one bit changes per pclk read. The netlist of the current RTL keeps the top Gray bit as a register of its own (run reset_r2); that of release 1.0 had merged it with the equal top binary bit, whose name this entry then listed."
 
 [[crossing]]
 scheme = "synchroniser"
