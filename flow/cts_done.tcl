@@ -109,6 +109,7 @@ foreach clock {pclk lclk} {
 # span more than 24 um is split at the median of its longer side into two
 # leaves of the same buffer, side by side on the same input net, which
 # keeps the level count and shortens each wire.
+source $::env(PFE_ROOT)/flow/split_sinks.tcl
 set ::pfe_split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set ::pfe_split_count 0
 
@@ -133,30 +134,12 @@ proc pfe_split_leaf {inst limit min_sinks} {
     if {$width + $height <= $limit * [$block getDbUnitsPerMicron]} {
         return 0
     }
-    set axis [expr {$width >= $height ? 0 : 1}]
-    set sorted [lsort -integer -index $axis $sinks]
-    set half [expr {[llength $sorted] / 2}]
     set buffer [odb::dbInst_create $block $::pfe_split_master "clkbuf_split_$::pfe_split_count"]
     set split_net [odb::dbNet_create $block "clknet_split_$::pfe_split_count"]
     $split_net setSigType CLOCK
     [$buffer findITerm A] connect [[$inst findITerm A] getNet]
     [$buffer findITerm Y] connect $split_net
-    foreach sink [lrange $sorted $half end] {
-        set iterm [lindex $sink 2]
-        $iterm disconnect
-        $iterm connect $split_net
-    }
-    # Place each buffer at the centre of its own flops
-    foreach {part driver} [list [lrange $sorted 0 [expr {$half - 1}]] $inst [lrange $sorted $half end] $buffer] {
-        set sum_x 0
-        set sum_y 0
-        foreach sink $part {
-            incr sum_x [lindex $sink 0]
-            incr sum_y [lindex $sink 1]
-        }
-        $driver setLocation [expr {$sum_x / [llength $part]}] [expr {$sum_y / [llength $part]}]
-        $driver setPlacementStatus PLACED
-    }
+    pfe_split_sinks $sinks $inst $buffer $split_net
     incr ::pfe_split_count
     return 1
 }

@@ -24,6 +24,7 @@ load_design $::env(PFE_ECO_INPUT) 5_1_grt.sdc
 set block [ord::get_db_block]
 
 source $::env(PFE_ROOT)/flow/eco_extract.tcl
+source $::env(PFE_ROOT)/flow/split_sinks.tcl
 
 pfe_extract $::env(RESULTS_DIR)/$::env(PFE_ECO_INPUT) ${stem}_before
 # The port budgets follow the routed tree
@@ -139,6 +140,69 @@ if {$::env(PFE_ECO_REPAIR) ni {0 clock}} {
     # other net keeps its extraction.
     est::set_parasitics_src placement
     set_dont_use $::env(DONT_USE_CELLS)
+
+    # Split the loads of each net over the slew limit with a copy of its driver
+    # In run reset_r2 twelve pins over 0.32 ns at SS sat on one net of 47
+    # loads over 41 by 32 um, driven by a BUFx10. The repair put a long-wire
+    # buffer beside the driver, which left the wire as long, and once routed
+    # the pins read up to 338 ps and setup fell to -15.0 ps. Where the wire,
+    # not the driver, sets the slew, each of at least 8 loads is split at the
+    # median of its longer side, a copy of the driver on the same inputs
+    # takes the far half, and each driver stands at the centre of its own
+    # loads, as the clock tree's leaves are split. The path keeps its depth.
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators
+    set report [sta::redirect_string_end]
+    set slew_nets {}
+    foreach {- name} [regexp -all -inline -line {^(\S+)\s+\d+\.\d+\s+\d+\.\d+\s+-\d+\.\d+\s+\(VIOLATED\)} $report] {
+        set pin [get_pins $name]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            dict set slew_nets [[$iterm getNet] getName] [$iterm getNet]
+        }
+    }
+    set cloned 0
+    dict for {name net} $slew_nets {
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            } elseif {[$iterm isInputSignal]} {
+                lassign [[$iterm getInst] getLocation] x y
+                lappend loads [list $x $y $iterm]
+            }
+        }
+        if {$driver eq "" || [llength $loads] < 8 || [llength [$net getBTerms]] > 0} {
+            puts "eco: $name not split, [llength $loads] loads"
+            continue
+        }
+        set original [$driver getInst]
+        set outputs 0
+        foreach iterm [$original getITerms] {
+            if {[$iterm isOutputSignal]} { incr outputs }
+        }
+        if {$outputs != 1} {
+            puts "eco: $name not split, its driver has $outputs outputs"
+            continue
+        }
+        set clone [odb::dbInst_create $block [$original getMaster] "eco_split_$cloned"]
+        set clone_net [odb::dbNet_create $block "eco_split_net_$cloned"]
+        foreach iterm [$original getITerms] {
+            set pin_net [$iterm getNet]
+            if {$pin_net ne "NULL" && ![$pin_net isSpecial] && [$iterm isInputSignal]} {
+                [$clone findITerm [[$iterm getMTerm] getName]] connect $pin_net
+            }
+        }
+        [$clone findITerm [[$driver getMTerm] getName]] connect $clone_net
+        set moved_loads [pfe_split_sinks $loads $original $clone $clone_net]
+        puts "eco: $name split, [llength $loads] loads, $moved_loads to [$clone getName] ([[$original getMaster] getName])"
+        incr cloned
+    }
+    puts "eco: $cloned nets split"
+    global_connect
+
     repair_design_helper
 
     # Keep 10 ps of setup for the detailed wires of the changed nets
@@ -149,11 +213,11 @@ if {$::env(PFE_ECO_REPAIR) ni {0 clock}} {
     }
     pfe_report repaired
 
-    # Legalize only new and resized cells
+    # Legalize only new, resized and moved cells
     set unchanged {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]
             && [$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
             lappend unchanged $inst
