@@ -288,7 +288,7 @@ flow constraints) on each tree's database:
      - 0
      - 49.1
      - 42.4
-     - run ``reset_r2``
+     - 1 over 60 ps, 77.9 ps, before the clock-pin ECO (``reset_r2``)
 
 The estimate does not rank the routed results in full: ``release_1_0`` and
 ``reset_r1`` both read 14 pins over 60 ps here and ended at 0 and 56 after
@@ -319,3 +319,18 @@ The 121 extra buffers on the nets above the leaves moved the tree's mean
 3.3 ps later, and the latest sink came 7.3 ps earlier. The changes went into
 run ``reset_r2``, whose clock tree stage, on the same placement, printed the
 same figures.
+
+Routed (``reset_r2``, ``runs/reset_r2.rst``), the tree left one clock pin
+over 60 ps at TT, on a leaf of two flip-flops 77 um apart that the second
+split had left (a half of three sinks is below its floor of four), which the
+clock-pin ECO moved to a nearer leaf of the same level. The own clock check
+then read ``pclk`` at SS from 342.4 to 431.3 ps, so skew (88.9 ps) joins
+insertion (431.3 ps) among the misses; in ``release_1_0`` routing took 30 to
+37 ps off both ends of the estimate, here 4.5 ps off the earliest sink and
+nothing off the latest. The latest sink is a request-store flip-flop of
+slot 1, whose subtree spends 46.5 ps on its branch and 97.8 ps on one leaf
+stage: the nets above the split leaves reach buffers spread over the slot's
+whole span. The tree of ``reset_r1``, built by the same scripts with one
+split, read 347.0 to 436.8 ps on the same estimates and was never routed
+to a clock check, so how much of the spread the second split adds is not
+measured.

@@ -40,3 +40,5 @@ cts8,clock tree,,,,,,,"on the placed database of reset_r1, every leaf split unti
 swaptest,threshold-voltage swaps,+5.6,,-0.7,,86,,"the fixed flow/eco_swap.tcl on reset_r1's route fix database: 6 swaps for setup, 7 for hold, 4 for clock slew; 56 of 10868 clock pins over 60 ps at TT, worst 133.4 ps; 36 slew pins over"
 rescue,route fix of a window,,,,,3,,"reset_r1's filled database with every net whose guides touch (175,129)-(185.5,138.5) um routed again (259 nets): 631 violations after the first pass, 2 at iteration 45, 3 at iteration 60 of 64 when recorded, all on spacing to g_ram[1]'s edge at x = 182.4 um near the notch corner"
 cts9,clock tree,-0.4,,-2.0,,,,"on the placed database of reset_r1, halves over 48 um split again (121) and SRAM buffers halfway to their pins: pclk 346.9 to 429.5 ps at SS on placement estimates (reset_r1 347.0 to 436.8), clock pins at TT on placement estimates 0 over 50 ps, worst 49.1 ps (reset_r1 49 and 90.6 ps); 5882 hold buffers; kept"
+reset_r2,whole make signoff from a clean checkout,-15.0,-15.0,+0.02,0,0,14244,"8 threads, commit 84d210d (corner slot blocked before global route, second leaf split, SRAM clock buffers halfway) moved to 074c134 during detailed routing; pclk +60.4 ps at global route; detailed route 39 min ending with 0 violations; swaps took setup to +5.8 ps and hold to 0.0 ps; the slew ECO's long-wire buffer then made setup -15.0 ps and left 12 pins over 0.32 ns at SS; SIGNOFF FAIL (crossings entry, stale routing row, slack, electrical, record), clocks open on 1 pin at 77.9 ps; own clock check pclk at SS 342.4 to 431.3 ps"
+reset_r2b,second pass of reset_r2 from its swap stage,+5.7,0.0,+0.02,0,0,14244,"a copy of reset_r2's clone and build/flow at 4837989 to 5785d77: swaps as before; clock-pin ECO moved 1 pin (77.9 ps at TT) to a leaf 2.5 um away, kept; slew ECO split the one 47-load net over the limit, 0 slew violations, kept; signoff run -j 8 --record by hand in place of the chain's last command: SIGNOFF PASS, 27 passed; own checks pass but clock_tree (pclk at SS 342.4 to 431.3 ps, skew 88.9 ps), which is pending"

@@ -10,31 +10,35 @@ is hardened flat in ASAP7 with OpenROAD-flow-scripts, on an L-shaped outline
 whose northeast notch holds the VM cluster's SRAMs, and is placed four times
 on the chip.
 
-![Routed pollock_pfe of run release_1_0, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
+![Routed pollock_pfe of run reset_r2b, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
 
-This is release 1.0, and the block is **not signed off**. The release
-layout is run `release_1_0`, one `make signoff` from a clean checkout at
-commit `5d913f2` (`runs/release.rst`), which read `SIGNOFF OPEN` with 27
-checks passed. Setup, hold, clock slew, routing, DRC, LVS and IR drop meet
-in every mode and corner. One data pin was 1.1 ps over the 0.32 ns slew
-limit at SS. The slew ECO that followed the release, on a copy of its
-database (run `eco_rel`, `runs/eco.rst`), buffered that pin, and a whole
-`signoff run` of that database reads `SIGNOFF PASS` with 29 checks passed.
-The `pclk` insertion delay at SS (378.0 ps against 350 ps) misses its
-target, with its figure in `signoff/pending`.
+The layout of the current RTL reads `SIGNOFF PASS`: run `reset_r2b`
+(`runs/reset_r2.rst`), whose sign-off at commit `5785d77` passed every
+check in every mode and corner, with the project's own checks passing
+except the `pclk` tree's insertion delay and skew at SS (431.3 ps against
+350 ps and 88.9 ps against 80 ps), which stand in `signoff/pending`. That
+run is not one clean `make signoff`: a clean clone of commit `84d210d`
+(run `reset_r2`) ran the whole chain, and its slew ECO made setup worse,
+so a copy of its build, up to date through detailed routing, ran `make
+signoff` again at later commits that changed only the ECO stages, the
+records and the sign-off configuration. The last command of the chain,
+`signoff run`, was run by hand with `--record`, because the figures of
+this layout differ from those recorded for the release. One clean `make
+signoff` of the current commit has not been run.
 
-The RTL was frozen at commit `bb541be`, and the release layout is built from
-it. Commit `d999384` then fixed three reset faults that the bench found (a
-table write met by `prst_n`, a start after overlapping resets, and a
-register access raised as `prst_n` falls; design review rows D1, D3 and
-P6), without a change to the pipeline, the ports or the outline. The bench
-now runs those cases in every sign-off run. The first `make signoff` of the
-fixed RTL from a clean checkout (run `reset_r1`, `runs/reset_r1.rst`) did
-not end clean. Its detailed route left 3 markers beside the candidate
-queue's SRAM at the inner corner of the L, the route fix made them 86, and
-the swap stage aborted on a fault of its own script, since fixed.
-The release layout and views therefore stay those of run `release_1_0`,
-which was built from the RTL before the fixes.
+Release 1.0 is unchanged and still **not signed off**. Its layout is run
+`release_1_0`, one `make signoff` from a clean checkout at commit
+`5d913f2` (`runs/release.rst`), built from the RTL frozen at commit
+`bb541be`, which read `SIGNOFF OPEN` with 27 checks passed: one data pin was
+1.1 ps over the 0.32 ns slew limit at SS, which the slew ECO cleared on a
+copy of its database (run `eco_rel`, `runs/eco.rst`). Commit `d999384` then
+fixed three reset faults that the bench found (a table write met by
+`prst_n`, a start after overlapping resets, and a register access raised
+as `prst_n` falls; design review rows D1, D3 and P6), without a change to
+the pipeline, the ports or the outline, and the bench runs those cases in
+every sign-off run. The first `make signoff` of the fixed RTL (run
+`reset_r1`, `runs/reset_r1.rst`) left router markers in a slot between the
+candidate queue's SRAM and the notch, which global route now blocks.
 
 The hand-off views (GDS, LEF with the notch and Pad left free, netlists,
 Liberty and SPEF for SS, TT and FF, the SDC of each mode and the scan chain
@@ -43,29 +47,29 @@ integration notes for the chip team are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are those of run `release_1_0` (commit `5d913f2`, `runs/release.rst`) unless the row says otherwise.
+Figures are those of run `reset_r2b` (the current RTL, sign-off at commit `5785d77`, `runs/reset_r2.rst`) unless the row says otherwise; those of release 1.0 are in `runs/release.rst`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | `signoff` bench |
 | Beats lost on random payload | 0 | 0 | `signoff` bench |
 | Line rate at every reorder depth | 1.5 cycles per beat, no loss, depths 2 to 8 | 1.500 and 0 lost at depths 2, 4 and 8 (6,583 beats each) | `make depth` (RTL) |
-| Setup at SS, every mode | slack of 0 or more | met: +7.1 ps in func and capture, +223.5 ps in shift | `signoff` slack |
-| Hold at SS and FF, every mode | slack of 0 or more | met: +0.18 ps at FF in shift and +0.29 ps in func and capture (-3.6 ps before the swap stage); +14.1 ps at SS | `signoff` slack |
+| Setup at SS, every mode | slack of 0 or more | met: +5.7 ps in func and capture, +180.8 ps in shift | `signoff` slack |
+| Hold at SS and FF, every mode | slack of 0 or more | met: +0.02 ps at FF in every mode (-5.7 ps before the swap stage); +19.7 ps at SS | `signoff` slack |
 | Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles | `make latency` (RTL) |
-| Skew within `lclk` and `pclk` | 80 ps | `pclk` 74.5 ps and `lclk` 36.9 ps at SS, at most 74.5 ps at any corner | `make own-checks` |
-| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 378.0 ps at SS; met at TT (298.4 ps) and FF (258.7 ps); `lclk` 278.0 ps at SS | `make own-checks` |
-| Clock-pin slew at TT | 60 ps | met: 58.839 ps on the worst of 10,844 pins | `signoff` clocks |
-| Data slew | 0.32 ns | missed: 1 pin at 321.1 ps at SS (9 before the swap stage), met at TT and FF; met in run `eco_rel` (317.1 ps at SS) | `signoff` electrical |
-| Routing | no overflow, no violation | 0 overflow; no marker (1 after detailed routing, cleared by the route fix) | `signoff` routing |
+| Skew within `lclk` and `pclk` | 80 ps | missed: `pclk` 88.9 ps at SS; met at TT (75.2 ps) and FF (76.9 ps); `lclk` 42.9 ps at SS; release 1.0 met it (74.5 ps) | `make own-checks` |
+| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 431.3 ps at SS (378.0 ps in release 1.0); met at TT (336.6 ps) and FF (295.5 ps); `lclk` 282.3 ps at SS | `make own-checks` |
+| Clock-pin slew at TT | 60 ps | met: 58.239 ps on the worst of 10,850 pins, after the clock-pin ECO moved the one pin over (77.9 ps) | `signoff` clocks |
+| Data slew | 0.32 ns | met: 318.7 ps at FF, 313.9 ps at SS, after the slew ECO split the one net over (12 pins, up to 0.33 ns) | `signoff` electrical |
+| Routing | no overflow, no violation | 0 overflow; no marker after detailed routing | `signoff` routing |
 | DRC and LVS | clean | pass | `signoff` drc, lvs |
 | Static IR drop per rail | 3% | 1.51% on VDD, 1.71% on VSS | `signoff` ir |
 | Starting utilization over the L | 48% | 48.1% | `scripts/check_floorplan.py` |
-| SLVT share of cells | at most 32% | 13.1% of logic cells (12.0% of all standard cells) | `scripts/check_cells.py` |
+| SLVT share of cells | at most 32% | 13.5% of logic cells (12.4% of all standard cells) | `scripts/check_cells.py` |
 | Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass | `make own-checks` |
-| OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL and on the OCC cells of the routed netlist | `make occ`, `make occ-netlist` |
-| Resets | as `doc/interface.rst` states | met on the RTL of commit `d999384` and later: 4 of 4 reset cases, and the bench's nine runs; missed in 3 cases by the RTL of the release layout | `make reset-cases`, `signoff` bench (RTL) |
-| Size | 100,000 cells planned by the limits | 84,515 cells, buffers and ties aside | `signoff` size |
+| OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL; on the OCC cells of the routed netlist of release 1.0 (not run on `reset_r2b`) | `make occ`, `make occ-netlist` |
+| Resets | as `doc/interface.rst` states | met: 4 of 4 reset cases, and the bench's nine runs; missed in 3 cases by the RTL of release 1.0 | `make reset-cases`, `signoff` bench (RTL) |
+| Size | 100,000 cells planned by the limits | 84,317 cells, buffers and ties aside | `signoff` size |
 | Mutants | 85% of 30, 70% of 20 in control | pass, three survivors | `signoff` mutants |
 | Coverage | 90% of lines and branches | pass | `signoff` coverage |
 
@@ -153,8 +157,10 @@ one of commit `dc6d94b`, with the longer reset steps in the bench, took
 
 ## Sign-off and open items
 
-`make signoff` runs the whole chain on 8 threads. From a clean checkout
-(run `release_1_0`) it took 3 h 18 min: 14 minutes to placement, 10 for
+`make signoff` runs the whole chain on 8 threads. On the current RTL
+(run `reset_r2`) it took 3 h 7 min to its sign-off, with 39 minutes of
+detailed routing. From a clean checkout of release 1.0 (run
+`release_1_0`) it took 3 h 18 min: 14 minutes to placement, 10 for
 the clock trees, 27 for global routing with its repair margins, 68 for
 detailed routing, 18 for the route fix, 6 for the threshold-voltage swaps
 and 6 for fill and GDS, then 9 for the hand-off views, 12 for the
@@ -196,11 +202,18 @@ The flow's stages after placement are these:
   loads the typical libraries, the tree's dummy loads step to the flavour
   with the least input capacitance. A swap stays only while setup and hold
   hold.
-- Slew ECO (`flow-eco-slew`, `runs/eco.rst`): the routed-database ECO,
-  repairing slew and capacitance only, buffers the slew misses that no swap
-  reaches and routes only the changed nets. It joined the chain after run
-  `release_1_0`, whose one remaining slew pin it took under the limit with
-  one buffer on a copy of that run's database (run `eco_rel`).
+- Clock-pin ECO (`flow-eco-clock`, `runs/reset_r2.rst`): each clock pin
+  still over 60 ps at TT moves to the nearest leaf buffer on its own leaf
+  buffer's input net, a buffer of the same level under the same clock gate,
+  and only the changed nets are routed.
+- Slew ECO (`flow-eco-slew`, `runs/eco.rst`, `runs/reset_r2.rst`): the
+  routed-database ECO, repairing slew and capacitance only, first splits the
+  loads of each net over the limit with a copy of its driver, each at the
+  centre of its half, then buffers what remains and routes only the changed
+  nets.
+- The clock-pin and slew ECOs each write a verdict, and their database is
+  taken on only when setup and hold stay at zero or above (or no lower than
+  before), and slew and routing violations are no more than before.
 - Fill and GDS.
 
 The routed-database ECO (`make -f flow/flow.mk flow-eco`, `flow/eco.tcl`,
@@ -215,28 +228,17 @@ is the route fix stage above.
 
 Open items, each with its figure in `signoff/pending`:
 
-- The `pclk` tree misses the insertion target at SS (378.0 ps against
-  350 ps, key `clock_tree`). The latest sink is a request-store flop
-  behind a split leaf buffer whose wire takes 92.4 ps; in `route_r4s` it
-  was an SRAM behind its own buffer. Four tree designs, `cts4` to `cts7`
-  (`runs/clock_trees.rst`), missed the target.
-- The layout of the fixed RTL is not closed (run `reset_r1`, key
-  `pollock_pfe:routing:rules`). Its detailed route left 3 markers on M2
-  beside the candidate queue's SRAM at the inner corner of the L, where the
-  one marker of `release_1_0` also stood, and the route fix, which routes
-  only the nets beside them, ended with 86. Before the swap stage its
-  extracted setup read -3.9 ps at SS and hold -3.5 ps at FF, with 38 slew
-  pins over the limit. The swap stage then aborted in OpenSTA, because its
-  setup step read path ends that its first swap had freed, so the chain
-  stopped there and the run's sign-off was not reached. The fixed stage,
-  run on a copy, met setup (+5.6 ps) and left hold at -0.7 ps at FF, 36
-  slew pins and 56 clock pins over 60 ps at TT (133.4 ps on a request-store
-  leaf that still spans 69 um after its split). The tree of this placement
-  is worse than that of `release_1_0`, and splitting leaves until narrow
-  (run `cts8`) made the latest `pclk` sink 26.6 ps later. Routing again
-  all 259 nets of a 10.5 by 9.5 um window at the corner still left 3
-  markers at iteration 60, each on spacing to the SRAM's edge about 1.1 um
-  from the notch, so the cause lies in the floorplan of that corner.
+- The `pclk` tree of the current layout misses both clock targets at SS
+  (key `clock_tree`): insertion 431.3 ps against 350 ps and skew 88.9 ps
+  against 80 ps (run `reset_r2b`). The latest sink is a request-store
+  flip-flop of slot 1 whose gated subtree spends 46.5 ps on its branch and
+  97.8 ps on one leaf stage. Release 1.0 missed insertion only (378.0 ps,
+  skew 74.5 ps). Tree designs `cts4` to `cts9` (`runs/clock_trees.rst`)
+  each missed insertion.
+- The current layout's sign-off rests on two passes of `make signoff` (runs
+  `reset_r2` and `reset_r2b`), not on one clean run of the current commit,
+  and its hold slack at FF is +0.02 ps. One clean `make signoff` of the
+  current commit is the next step.
 - Three mutants survive the bench, each because the specification leaves
   its effect invisible at the ports: a bank's service order between slots
   (stated as free), a FIFO clock gate's test enable (flip-flop contents
@@ -256,7 +258,11 @@ before its own checks, and no file that a layout or view stage reads
 differs between the two. Its verdict is `SIGNOFF OPEN`, so the block is not
 signed off, and the hand-off views are those of that run. Its one open
 sign-off item, the data-slew pin, is closed in run `eco_rel` by the slew
-ECO, which joined `make signoff` after the release and has not yet run in
-a clean checkout. The two missed targets of the project's own checks stand
-in both runs. `signoff run --release` was not run, because the block has
-open items.
+ECO, which joined `make signoff` after the release. The missed target of
+the project's own checks stands in both runs. `signoff run --release` was
+not run, because the block has open items.
+
+No release has been cut from run `reset_r2b`, whose sign-off passed on the
+current RTL, because it is not one clean `make signoff` of a single commit.
+Its hand-off views were written by that run's `make views` and were not
+compared with those of release 1.0.
