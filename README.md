@@ -13,15 +13,17 @@ on the chip.
 ![Routed pollock_pfe of run reset_r2b, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
 
 The layout of the current RTL reads `SIGNOFF PASS`: run `reset_r2b`
-(`runs/reset_r2.rst`), whose sign-off at commit `5785d77` passed every
-check in every mode and corner, with the project's own checks passing
+(`runs/reset_r2.rst`), whose sign-off at commit `5785d77` passed 27 checks
+in every mode and corner (`record` does not apply to a run that records,
+nor `lock` outside the project's folder), with the project's own checks passing
 except the `pclk` tree's insertion delay and skew at SS (431.3 ps against
 350 ps and 88.9 ps against 80 ps), which stand in `signoff/pending`. That
 run is not one clean `make signoff`: a clean clone of commit `84d210d`
 (run `reset_r2`) ran the whole chain, and its slew ECO made setup worse,
 so a copy of its build, up to date through detailed routing, ran `make
 signoff` again at later commits that changed only the ECO stages, the
-records and the sign-off configuration. The last command of the chain,
+records and the sign-off configuration (and moved the clock tree stage's
+leaf split, which did not run again, into a shared procedure). The last command of the chain,
 `signoff run`, was run by hand with `--record`, because the figures of
 this layout differ from those recorded for the release. One clean `make
 signoff` of the current commit has not been run.
