@@ -334,3 +334,141 @@ whole span. The tree of ``reset_r1``, built by the same scripts with one
 split, read 347.0 to 436.8 ps on the same estimates and was never routed
 to a clock check, so how much of the spread the second split adds is not
 measured.
+
+Wide branches split, delay buffers trimmed (``cts10``)
+------------------------------------------------------
+
+The per-branch arrivals of ``reset_r2b`` (the own check's SPEF against the
+placement estimate of the same database, SS libraries, flow constraints,
+late arrivals with the flow's derate) show where the late tail comes from.
+Grouped by the buffer that drives a leaf's input net, the 20 latest branches
+are the 16 branches of the request-store slot subtrees and four of the
+register tree's last level. The slot branches, and the one of those four that
+feeds the eight east SRAM buffers, each drive 12 to 22 leaf buffers over 145
+to 185 um of half perimeter (the four latest):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch buffer
+     - Loads
+     - Span, um
+     - Latest sink, SPEF, ps
+     - Latest sink, estimate, ps
+   * - ``clkbuf_1_0_0`` of slot 1
+     - 18
+     - 78.0 x 86.7
+     - 452.9
+     - 421.3
+   * - ``clkbuf_4_11__f_pclk_core_regs``
+     - 22
+     - 117.1 x 39.7
+     - 440.6
+     - 429.8
+   * - ``clkbuf_1_1_0`` of slot 1
+     - 12
+     - 87.0 x 58.3
+     - 437.5
+     - 420.2
+   * - ``clkbuf_1_1_0`` of slot 2
+     - 15
+     - 118.5 x 56.4
+     - 436.9
+     - 400.4
+
+On the slot 1 branch the routed net to the farthest leaf took 54.6 ps and
+reached it at 177 ps of slew, where the estimate read 29.6 ps and 115 ps;
+the wide nets above the leaves are where the estimate is most optimistic.
+Only the slot 1 clock gate has a delay buffer of the builder's ahead of it
+(17.8 ps), so slot 1 ends latest.
+
+Three changes were judged on the tree of ``cts9`` (its database after the
+tree's repair, SS, clock wires on M5, placement estimates):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - ``pclk`` sinks, ps
+     - Mean, ps
+   * - none (``cts9``)
+     - 347.0 to 429.8
+     - 375.6
+   * - a level of buffers below each net above the leaves over 80 um,
+       groups within 40 um (78 buffers)
+     - 347.0 to 429.8
+     - 379.1
+   * - each such net over 100 um with 8 loads or more split between its
+       buffer and a copy on the same input net (22 nets)
+     - 344.6 to 413.2
+     - 373.0
+   * - the split, then the delay buffer on the latest sink's path taken out
+       where every sink below it stays after the tree's earliest
+     - 344.6 to 401.9
+     - 372.3
+
+The extra level costs a buffer delay that the shorter wires do not repay on
+the estimate, and was dropped. The split and the trim went into
+``flow/cts_done.tcl`` and were run on the placed database of ``reset_r1``
+through the tree's repair (variant ``cts10``, 6 threads):
+
+- 22 nets split, the slot 1 delay buffer removed, no other delay buffer on a
+  latest path;
+- ``pclk`` at SS on placement estimates after the post hook: 345.2 to
+  402.0 ps (``cts9``: 346.9 to 429.5); ``lclk`` 259.2 to 295.2 ps (same);
+- before repair 792 hold endpoints below zero (``cts9``: 1,056), and the
+  repair inserted 5,311 hold buffers (5,882);
+- after repair, setup -0.5 ps at SS and hold +7.6 ps at FF (``cts9``: -0.4
+  and -2.0 ps).
+
+The whole chain then ran from a clean checkout of that commit (run
+``clean_r4``, 8 threads, beside ``clean_r3`` for most of it). Global route
+read ``pclk`` setup +54.0 ps at SS and inserted 501 hold buffers (``clean_r3``
++60.4 ps and 779), and detailed routing ended with 0 violations after 37
+minutes. After the route fix and the swaps, setup was +3.1 ps at SS and hold
+-1.1 ps at FF (``clean_r3``: +5.8 and 0.0), with 15 slew pins and 2 clock
+pins over 60 ps at TT: the same request-store pin as in ``reset_r2``
+(77.97 ps) and a beat-FIFO pin at 60.048 ps with no nearer leaf. The clock
+check on that database (its own extraction, func) read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - ``pclk`` SS, ps
+     - Skew SS, ps
+     - ``pclk`` TT, ps
+     - ``pclk`` FF, ps
+     - ``lclk`` SS, ps
+   * - ``clean_r3`` (``cts9`` tree, final database)
+     - 342.4 to 431.3
+     - 88.9
+     - 261.4 to 336.6
+     - 218.6 to 295.5
+     - 239.4 to 282.3
+   * - ``clean_r4`` (``cts10`` tree, swapped database)
+     - 323.3 to 406.7
+     - 83.4
+     - 245.2 to 316.5
+     - 204.4 to 270.0
+     - 240.4 to 281.9
+
+The latest sink came 24.6 ps earlier. It is the request-store pin 56.8 um
+from its leaf that the clock-pin ECO moves, so the figure after that ECO is
+not known. The earliest sink came 19.1 ps earlier as well: it sits below
+``clkbuf_4_12__f_pclk_core_regs``, a branch of the register tree whose
+sinks were not late and which the split made faster, which the estimate
+(earliest 345.2 ps) did not show. A split limited to branches whose sinks
+are late would keep the early end.
+
+The clock-pin ECO then stopped in its detailed route with DRT-1231 (no
+access point on the scan-enable pin of a table-bank flip-flop, a net that
+the ECO had not touched), so ``clean_r4`` ended there. The tree change was
+taken back out, since the chain did not finish on it and hold at FF was
+below zero after the swaps; ``clean_r3`` is the sign-off of the flow as it
+stands. What the next attempt needs:
+
+- the split kept to branches whose latest sink is in the late tail;
+- the ECO's detailed route to recover from DRT-1231 by routing the named
+  pin's net again as well;
+- a hold repair on the routed database for the last picoseconds at FF.
