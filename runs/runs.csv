@@ -42,3 +42,6 @@ rescue,route fix of a window,,,,,3,,"reset_r1's filled database with every net w
 cts9,clock tree,-0.4,,-2.0,,,,"on the placed database of reset_r1, halves over 48 um split again (121) and SRAM buffers halfway to their pins: pclk 346.9 to 429.5 ps at SS on placement estimates (reset_r1 347.0 to 436.8), clock pins at TT on placement estimates 0 over 50 ps, worst 49.1 ps (reset_r1 49 and 90.6 ps); 5882 hold buffers; kept"
 reset_r2,whole make signoff from a clean checkout,-15.0,-15.0,+0.02,0,0,14244,"8 threads, commit 84d210d (corner slot blocked before global route, second leaf split, SRAM clock buffers halfway) moved to 074c134 during detailed routing; pclk +60.4 ps at global route; detailed route 39 min ending with 0 violations; swaps took setup to +5.8 ps and hold to 0.0 ps; the slew ECO's long-wire buffer then made setup -15.0 ps and left 12 pins over 0.32 ns at SS; SIGNOFF FAIL (crossings entry, stale routing row, slack, electrical, record), clocks open on 1 pin at 77.9 ps; own clock check pclk at SS 342.4 to 431.3 ps"
 reset_r2b,second pass of reset_r2 from its swap stage,+5.7,0.0,+0.02,0,0,14244,"a copy of reset_r2's clone and build/flow at 4837989 to 5785d77: swaps as before; clock-pin ECO moved 1 pin (77.9 ps at TT) to a leaf 2.5 um away, kept; slew ECO split the one 47-load net over the limit, 0 slew violations, kept; signoff run -j 8 --record by hand in place of the chain's last command: SIGNOFF PASS, 27 passed; own checks pass but clock_tree (pclk at SS 342.4 to 431.3 ps, skew 88.9 ps), which is pending"
+cts10,clock tree,-0.5,,+7.6,,,,"on the placed database of reset_r1, nets above the leaves with 8 loads or more over 100 um split (22) and the delay buffer ahead of the latest sink's path taken out where the sinks below it stay after the earliest (1): pclk 345.2 to 402.0 ps at SS on placement estimates (cts9 346.9 to 429.5); 5311 hold buffers (5882); routed in clean_r4"
+clean_r3,whole make signoff from a clean checkout,+5.7,0.0,+0.02,0,0,14244,"8 threads, commit 0ee9118, empty HOME, 190 min 30 s, clone unchanged; every figure equals reset_r2b's; SIGNOFF PASS, 28 passed (record included); own checks pass but clock_tree (pclk at SS 342.4 to 431.3 ps, skew 88.9 ps), which is pending"
+clean_r4,whole make signoff from a clean checkout,+3.1,,-1.1,0,0,,"8 threads, commit 1a60e62 (cts10 tree), beside clean_r3; global route pclk +54.0 ps, 501 hold buffers; detailed route 37 min, 0 violations; after swaps 15 slew pins and 2 clock pins over 60 ps at TT; own clock check on the swapped database pclk at SS 323.3 to 406.7 ps (skew 83.4 ps); stopped in the clock-pin ECO's detailed route on DRT-1231; tree change taken out again"

@@ -10,23 +10,21 @@ is hardened flat in ASAP7 with OpenROAD-flow-scripts, on an L-shaped outline
 whose northeast notch holds the VM cluster's SRAMs, and is placed four times
 on the chip.
 
-![Routed pollock_pfe of run reset_r2b, cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
+![Routed pollock_pfe of run clean_r3 (the same layout as reset_r2b), cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
 
-The layout of the current RTL reads `SIGNOFF PASS`: run `reset_r2b`
-(`runs/reset_r2.rst`), whose sign-off at commit `5785d77` passed 27 checks
-in every mode and corner (`record` does not apply to a run that records,
-nor `lock` outside the project's folder), with the project's own checks passing
-except the `pclk` tree's insertion delay and skew at SS (431.3 ps against
-350 ps and 88.9 ps against 80 ps), which stand in `signoff/pending`. That
-run is not one clean `make signoff`: a clean clone of commit `84d210d`
-(run `reset_r2`) ran the whole chain, and its slew ECO made setup worse,
-so a copy of its build, up to date through detailed routing, ran `make
-signoff` again at later commits that changed only the ECO stages, the
-records and the sign-off configuration (and moved the clock tree stage's
-leaf split, which did not run again, into a shared procedure). The last command of the chain,
-`signoff run`, was run by hand with `--record`, because the figures of
-this layout differ from those recorded for the release. One clean `make
-signoff` of the current commit has not been run.
+The layout of the current RTL reads `SIGNOFF PASS` from one clean `make
+signoff`: run `clean_r3` (`runs/clean_r3.rst`), a fresh clone of commit
+`0ee9118` with an empty `build/` and an empty `HOME`, on 8 threads, passed
+28 checks in every mode and corner (`lock` does not apply outside the
+project's folder, where `signoff lock` passes). The project's own checks
+pass except the `pclk` tree's insertion delay and skew at SS (431.3 ps
+against 350 ps and 88.9 ps against 80 ps), which stand in
+`signoff/pending`. Every figure of that run equals those of run `reset_r2b`
+(`runs/reset_r2.rst`), which had reached the same layout in two passes.
+The commits after `0ee9118` change records and documents only, apart from
+a clock tree change (variant `cts10`, `runs/clock_trees.rst`) that was
+taken out again after its run `clean_r4` stopped, so the flow files at the
+head equal those of `0ee9118`.
 
 Release 1.0 is unchanged and still **not signed off**. Its layout is run
 `release_1_0`, one `make signoff` from a clean checkout at commit
@@ -49,7 +47,7 @@ integration notes for the chip team are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are those of run `reset_r2b` (the current RTL, sign-off at commit `5785d77`, `runs/reset_r2.rst`) unless the row says otherwise; those of release 1.0 are in `runs/release.rst`.
+Figures are those of run `clean_r3` (the current RTL, one clean `make signoff` of commit `0ee9118`, `runs/clean_r3.rst`) unless the row says otherwise; those of release 1.0 are in `runs/release.rst`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -69,7 +67,7 @@ Figures are those of run `reset_r2b` (the current RTL, sign-off at commit `5785d
 | Starting utilization over the L | 48% | 48.1% | `scripts/check_floorplan.py` |
 | SLVT share of cells | at most 32% | 13.5% of logic cells (12.4% of all standard cells) | `scripts/check_cells.py` |
 | Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass | `make own-checks` |
-| OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL; on the OCC cells of the routed netlist of release 1.0 (not run on `reset_r2b`) | `make occ`, `make occ-netlist` |
+| OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL and on the OCC cells of the routed netlist of `clean_r3` | `make occ`, `make occ-netlist` |
 | Resets | as `doc/interface.rst` states | met: 4 of 4 reset cases, and the bench's nine runs; missed in 3 cases by the RTL of release 1.0 | `make reset-cases`, `signoff` bench (RTL) |
 | Size | 100,000 cells planned by the limits | 84,317 cells, buffers and ties aside | `signoff` size |
 | Mutants | 85% of 30, 70% of 20 in control | pass, three survivors | `signoff` mutants |
@@ -160,8 +158,8 @@ one of commit `dc6d94b`, with the longer reset steps in the bench, took
 ## Sign-off and open items
 
 `make signoff` runs the whole chain on 8 threads. On the current RTL
-(run `reset_r2`) it took 3 h 7 min to its sign-off, with 39 minutes of
-detailed routing. From a clean checkout of release 1.0 (run
+(run `clean_r3`) it took 3 h 10 min 30 s, with 40 minutes of detailed
+routing, 21 for the clock-pin ECO and 19 for the slew ECO. From a clean checkout of release 1.0 (run
 `release_1_0`) it took 3 h 18 min: 14 minutes to placement, 10 for
 the clock trees, 27 for global routing with its repair margins, 68 for
 detailed routing, 18 for the route fix, 6 for the threshold-voltage swaps
@@ -232,15 +230,16 @@ Open items, each with its figure in `signoff/pending`:
 
 - The `pclk` tree of the current layout misses both clock targets at SS
   (key `clock_tree`): insertion 431.3 ps against 350 ps and skew 88.9 ps
-  against 80 ps (run `reset_r2b`). The latest sink is a request-store
+  against 80 ps (run `clean_r3`). The latest sink is a request-store
   flip-flop of slot 1 whose gated subtree spends 46.5 ps on its branch and
   97.8 ps on one leaf stage. Release 1.0 missed insertion only (378.0 ps,
-  skew 74.5 ps). Tree designs `cts4` to `cts9` (`runs/clock_trees.rst`)
-  each missed insertion.
-- The current layout's sign-off rests on two passes of `make signoff` (runs
-  `reset_r2` and `reset_r2b`), not on one clean run of the current commit,
-  and its hold slack at FF is +0.02 ps. One clean `make signoff` of the
-  current commit is the next step.
+  skew 74.5 ps). Tree designs `cts4` to `cts10` (`runs/clock_trees.rst`)
+  each missed insertion. `cts10` split the wide nets above the leaves and
+  brought the latest routed sink to 406.7 ps, but made the earliest 19.1 ps
+  earlier too (skew 83.4 ps), and its run `clean_r4` stopped in the
+  clock-pin ECO on a router error (DRT-1231), so it was taken out.
+- Hold slack at FF is +0.02 ps: the swap stage holds hold at zero, not
+  above it, so the block keeps no hold margin for a chip's flat timing.
 - Three mutants survive the bench, each because the specification leaves
   its effect invisible at the ports: a bank's service order between slots
   (stated as free), a FIFO clock gate's test enable (flip-flop contents
@@ -264,7 +263,8 @@ ECO, which joined `make signoff` after the release. The missed target of
 the project's own checks stands in both runs. `signoff run --release` was
 not run, because the block has open items.
 
-No release has been cut from run `reset_r2b`, whose sign-off passed on the
-current RTL, because it is not one clean `make signoff` of a single commit.
-Its hand-off views were written by that run's `make views` and were not
-compared with those of release 1.0.
+No release has been cut from run `clean_r3`, whose sign-off passed on the
+current RTL. Its hand-off views were written by that run's `make views`;
+their `pclk` outputs come 63 to 131 ps later at SS than those of release
+1.0 (`make model-ports`, `runs/clean_r3.rst`), and the integration notes
+still give the release's figures.
