@@ -89,7 +89,38 @@ The clock check, on its own extraction of the final database, read ``pclk``
 at SS from 342.4 to 431.3 ps in func and capture: skew 88.9 ps against 80 ps
 and insertion 431.3 ps against 350 ps, the two misses listed under
 ``clock_tree`` in ``signoff/pending``. TT (75.2 and 336.6 ps), FF (76.9 and
-295.5 ps) and every ``lclk`` figure meet both targets.
+295.5 ps) and every ``lclk`` figure meet both targets. Its stages to the
+latest and earliest ``pclk`` sink at SS in func (arrival and step, ps;
+``build/clockcheck/final/clock_tree.txt``)::
+
+   latest   clock pin          29.0   29.0  pclk (port)
+   latest   OCC gate           50.7   21.7  u_pclk_occ.u_gate/u_cell
+   latest   OCC multiplexer   101.1   50.4  u_pclk_occ.u_mux/_4_
+   latest   delay buffer      166.3   65.2  delaybuf_1_pclk
+   latest   root              203.3   37.0  clkbuf_0_pclk_core
+   latest   branch            223.0   19.7  clkbuf_1_1__f_pclk_core
+   latest   other             241.0   18.0  ...g_slot[1].u_clock_gate/delaybuf_0_pclk
+   latest   clock gate        258.9   17.9  ...g_slot[1].u_clock_gate/u_cell
+   latest   root              280.8   21.9  clkbuf_0_...g_slot[1].slot_clock
+   latest   branch            327.3   46.5  clkbuf_1_0_0_...g_slot[1].slot_clock
+   latest   leaf              425.1   97.8  clkbuf_leaf_1_...g_slot[1].slot_clock
+   latest   sink              431.3    6.2  ...request_entries[239]$_DFF_P_/CLK
+   earliest clock pin          29.0   29.0  pclk (port)
+   earliest OCC gate           50.7   21.7  u_pclk_occ.u_gate/u_cell
+   earliest OCC multiplexer   101.1   50.4  u_pclk_occ.u_mux/_4_
+   earliest root              181.6   80.5  clkbuf_0_pclk_core_regs
+   earliest branch            219.0   37.4  clkbuf_1_0_0_pclk_core_regs
+   earliest branch            248.4   29.4  clkbuf_2_0_0_pclk_core_regs
+   earliest branch            280.6   32.2  clkbuf_3_0_0_pclk_core_regs
+   earliest branch            310.7   30.1  clkbuf_4_0__f_pclk_core_regs
+   earliest branch            342.1   31.4  clkbuf_split_2
+   earliest sink              342.4    0.3  ...read_data[103]$_DFFE_PP_/CLK
+
+Against the budget of the specification (Clock trees), the latest path
+spends 65.2 ps on the trunk through the builder's delay buffer (the trunk
+has 65) and 97.8 ps on one leaf stage, where the leaf and its wire have 55: the net from the slot's branch
+buffer to that leaf is the cause, as ``runs/clock_trees.rst`` (``cts10``)
+shows.
 
 Sign-off
 --------
