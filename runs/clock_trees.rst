@@ -472,3 +472,34 @@ stands. What the next attempt needs:
 - the ECO's detailed route to recover from DRT-1231 by routing the named
   pin's net again as well;
 - a hold repair on the routed database for the last picoseconds at FF.
+
+Late branches only (``cts11``)
+------------------------------
+
+Variant ``cts11`` keeps the split of ``cts10`` to the branches that are late,
+and leaves the others as the builder made them. It moves the split after the
+constraints are read again, so that each candidate net's sinks have arrivals
+(SS, placement estimates), and splits a net only when its latest sink is
+15 ps or more after the tree's mean and either its earliest sink is 20 ps
+or more after the tree's earliest or its latest sink is within 15 ps of the
+tree's latest. It ran on the placed database of ``reset_r1`` through the
+tree's repair (8 threads), from a scratch copy of the flow that was not
+committed:
+
+- ``pclk`` mean 375.3 ps and earliest 346.8 ps before the split; 17 nets
+  split; 5 wide nets kept, among them ``clkbuf_4_12__f_pclk_core_regs``
+  (sinks 354.3 to 381.1 ps), whose split set the earliest routed sink of
+  ``clean_r4``, and two slot branches whose sinks start within 20 ps of
+  the earliest and end over 25 ps before the latest;
+- the delay buffer ahead of the slot 1 clock gate taken out as in
+  ``cts10``;
+- ``pclk`` at SS on placement estimates after the post hook: 346.9 to
+  405.8 ps (``cts9``: 346.9 to 429.5; ``cts10``: 345.2 to 402.0);
+- 5,425 hold buffers; after repair, setup -0.1 ps at SS and hold +7.4 ps
+  at FF.
+
+On the estimate the early end stays where it was and the late end falls by
+23.7 ps. The variant was not routed in this work, so its routed skew is not
+known; in ``clean_r4`` routing moved the earliest sink 21.9 ps against
+the estimate (345.2 to 323.3 ps) and the latest 4.7 ps (402.0 to
+406.7 ps).

@@ -233,11 +233,13 @@ Open items, each with its figure in `signoff/pending`:
   against 80 ps (run `clean_r3`). The latest sink is a request-store
   flip-flop of slot 1 whose gated subtree spends 46.5 ps on its branch and
   97.8 ps on one leaf stage. Release 1.0 missed insertion only (378.0 ps,
-  skew 74.5 ps). Tree designs `cts4` to `cts10` (`runs/clock_trees.rst`)
+  skew 74.5 ps). Tree designs `cts4` to `cts11` (`runs/clock_trees.rst`)
   each missed insertion. `cts10` split the wide nets above the leaves and
   brought the latest routed sink to 406.7 ps, but made the earliest 19.1 ps
   earlier too (skew 83.4 ps), and its run `clean_r4` stopped in the
-  clock-pin ECO on a router error (DRT-1231), so it was taken out.
+  clock-pin ECO on a router error (DRT-1231), so it was taken out. `cts11`
+  keeps the split to the late branches and read 346.9 to 405.8 ps on
+  placement estimates; it was not routed.
 - Hold slack at FF is +0.02 ps: the swap stage holds hold at zero, not
   above it, so the block keeps no hold margin for a chip's flat timing.
 - Three mutants survive the bench, each because the specification leaves
