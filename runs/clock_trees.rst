@@ -499,7 +499,37 @@ committed:
   at FF.
 
 On the estimate the early end stays where it was and the late end falls by
-23.7 ps. The variant was not routed in this work, so its routed skew is not
-known; in ``clean_r4`` routing moved the earliest sink 21.9 ps against
-the estimate (345.2 to 323.3 ps) and the latest 4.7 ps (402.0 to
-406.7 ps).
+23.7 ps. The variant then went through global route (8 threads: no
+overflow, ``pclk`` setup +58.4 ps at SS, 555 hold buffers) and detailed
+route (12 threads, 28 minutes, 0 violations). The clock check on that
+routed database (its own extraction, func, SS), before any ECO, read::
+
+   mode     corner clock  sinks      min      max     skew   insert
+   func     SS     lclk    2784    242.8    283.6     40.8    283.6
+   func     SS     pclk    7993    340.7    405.0     64.2    405.0
+
+   latest   clock gate        243.8   21.0  ...g_slot[2].u_clock_gate/u_cell
+   latest   root              266.1   22.3  clkbuf_0_...g_slot[2].slot_clock
+   latest   branch            354.5   88.4  clkbuf_branch_13
+   latest   branch            400.2   45.7  clkbuf_split_93
+   latest   sink              405.0    4.8  ...request_entries[632]$_DFF_P_/CLK
+   earliest branch            306.3   32.0  clkbuf_4_14__f_pclk_core_regs
+   earliest branch            340.2   33.9  clkbuf_split_20
+   earliest sink              340.7    0.5  ...u_candidate_queue.head[0]$_SDFF_PP0_/CLK
+
+Against ``clean_r3`` (342.4 to 431.3 ps) the earliest sink stays within
+1.7 ps and the latest comes 26.3 ps earlier, so ``pclk`` skew at SS is
+64.2 ps, within the 80 ps target, and insertion 405.0 ps, still over
+350 ps. The latest path now spends 88.4 ps between a slot's root and one
+split branch buffer, where the builder's two branch buffers of that slot
+reach the new copies over the whole slot: the nets from the slot roots are
+next.
+
+The procedures are in ``flow/cts_branches.tcl``, taken from the variant's
+scratch copy with its two loops over the sinks' arrivals joined in one
+procedure. Sourced on the tree of ``cts9`` (SS, placement estimates), that
+file split 17 nets, kept the same 5 and took out the slot 1 delay buffer,
+as ``cts11`` did. No stage reads it yet:
+the tree has not been through the ECO stages, views and sign-off, and
+``clean_r4`` showed that a new tree can leave hold and clock pins for the
+ECO that it then has to clear.

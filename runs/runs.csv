@@ -45,4 +45,4 @@ reset_r2b,second pass of reset_r2 from its swap stage,+5.7,0.0,+0.02,0,0,14244,"
 cts10,clock tree,-0.5,,+7.6,,,,"on the placed database of reset_r1, nets above the leaves with 8 loads or more over 100 um split (22) and the delay buffer ahead of the latest sink's path taken out where the sinks below it stay after the earliest (1): pclk 345.2 to 402.0 ps at SS on placement estimates (cts9 346.9 to 429.5); 5311 hold buffers (5882); routed in clean_r4"
 clean_r3,whole make signoff from a clean checkout,+5.7,0.0,+0.02,0,0,14244,"8 threads, commit 0ee9118, empty HOME, 190 min 30 s, clone unchanged; every figure equals reset_r2b's; SIGNOFF PASS, 28 passed (record included); own checks pass but clock_tree (pclk at SS 342.4 to 431.3 ps, skew 88.9 ps), which is pending"
 clean_r4,whole make signoff from a clean checkout,+3.1,,-1.1,0,0,,"8 threads, commit 1a60e62 (cts10 tree), beside clean_r3; global route pclk +54.0 ps, 501 hold buffers; detailed route 37 min, 0 violations; after swaps 15 slew pins and 2 clock pins over 60 ps at TT; own clock check on the swapped database pclk at SS 323.3 to 406.7 ps (skew 83.4 ps); stopped in the clock-pin ECO's detailed route on DRT-1231; tree change taken out again"
-cts11,clock tree,-0.1,,+7.4,,,,"on the placed database of reset_r1, the cts10 split kept to late branches (latest sink 15 ps after the mean, and earliest 20 ps after the tree's earliest or latest within 15 ps of the tree's latest): 17 nets split, 5 kept, slot 1 delay buffer removed; pclk 346.9 to 405.8 ps at SS on placement estimates; 5425 hold buffers; not routed, not committed"
+cts11,clock tree,-0.1,,+7.4,,,,"on the placed database of reset_r1, the cts10 split kept to late branches (latest sink 15 ps after the mean, and earliest 20 ps after the tree's earliest or latest within 15 ps of the tree's latest): 17 nets split, 5 kept, slot 1 delay buffer removed; pclk 346.9 to 405.8 ps at SS on placement estimates; 5425 hold buffers; global route no overflow, pclk +58.4 ps, 555 hold buffers; detailed route 28 min on 12 threads, 0 violations; own clock check on the routed database pclk at SS 340.7 to 405.0 ps (skew 64.2 ps), lclk 40.8 ps; procedures in flow/cts_branches.tcl, not read by the flow"

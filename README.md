@@ -23,8 +23,9 @@ against 350 ps and 88.9 ps against 80 ps), which stand in
 (`runs/reset_r2.rst`), which had reached the same layout in two passes.
 The commits after `0ee9118` change records and documents only, apart from
 a clock tree change (variant `cts10`, `runs/clock_trees.rst`) that was
-taken out again after its run `clean_r4` stopped, so the flow files at the
-head equal those of `0ee9118`.
+taken out again after its run `clean_r4` stopped, and the new file
+`flow/cts_branches.tcl`, which no stage reads; every file that the flow
+reads equals that of `0ee9118`.
 
 Release 1.0 is unchanged and still **not signed off**. Its layout is run
 `release_1_0`, one `make signoff` from a clean checkout at commit
@@ -238,8 +239,10 @@ Open items, each with its figure in `signoff/pending`:
   brought the latest routed sink to 406.7 ps, but made the earliest 19.1 ps
   earlier too (skew 83.4 ps), and its run `clean_r4` stopped in the
   clock-pin ECO on a router error (DRT-1231), so it was taken out. `cts11`
-  keeps the split to the late branches and read 346.9 to 405.8 ps on
-  placement estimates; it was not routed.
+  keeps the split to the late branches and, routed, read 340.7 to 405.0 ps
+  (skew 64.2 ps, within the target) before the ECO stages; its procedures
+  are in `flow/cts_branches.tcl`, which the flow does not read yet, because
+  that tree has not been through the ECO stages and sign-off.
 - Hold slack at FF is +0.02 ps: the swap stage holds hold at zero, not
   above it, so the block keeps no hold margin for a chip's flat timing.
 - Three mutants survive the bench, each because the specification leaves
