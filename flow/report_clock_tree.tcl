@@ -36,6 +36,7 @@ puts "report_clock_tree: [llength $flop_pins] flop and [llength $sram_pins] SRAM
 # clock, because a sink also sees tclk through its OCC multiplexer.
 report_worst_slack -max -digits 1
 set arrivals [dict create]
+set extremes [dict create]
 foreach pin [concat $flop_pins $sram_pins] {
     set vertex [lindex [$pin vertices] 0]
     set name [get_full_name $pin]
@@ -45,7 +46,7 @@ foreach pin [concat $flop_pins $sram_pins] {
         while {[$paths has_next]} {
             set path [$paths next]
             if {[regexp {^\S+ \S+ \S+ (\S+) \^ \(clock prop\)} [$path tag] -> clock]} {
-                dict lappend arrivals [list $clock $group $side] [list [expr {[$path arrival] * 1e12}] $name]
+                dict lappend arrivals [list $clock $group $side] [list [expr {[$path arrival] * 1e12}] $name $pin]
             }
         }
         $paths finish
@@ -67,6 +68,18 @@ foreach clock {lclk pclk rclk} {
         puts [format "%-6s %-5s %7d %9.1f %9.1f %9.1f %9.1f" $clock $group [llength $late] \
             [lindex $early 0 0] [lindex $late end 0] [expr {[lindex $late end 0] - [lindex $late 0 0]}] [expr {$total / [llength $late]}]]
         puts "    earliest [lindex $early 0 1], latest [lindex $late end 1]"
+        if {$group eq "tree"} {
+            dict set extremes $clock [list [lindex $early 0 2] [lindex $late end 2]]
+        }
+    }
+}
+
+# Show the clock path to each clock's earliest and latest sink
+# A path launched at the sink's clock pin lists the clock's stages from the
+# port when its clock is expanded.
+dict for {clock pins} $extremes {
+    foreach pin $pins {
+        report_checks -from $pin -path_delay max -format full_clock_expanded -digits 1
     }
 }
 
