@@ -31,22 +31,34 @@
             expect_register(REG_HASH_SEED + 16'(4 * k), seeds[k], what);
     endtask
 
-    // Count the beats that the ingress may still drop after prst_n rises. The loss count
-    // crosses to pclk through a synchronizer, so a beat lost in the last two lclk cycles
-    // of the reset may still be counted. The core drains the FIFO within 12 lclk cycles of
-    // the rise, and the next start ends the discard.
+    // Count the beats that BEATS_DROPPED must and may count around a prst_n rise. Beats were
+    // lost during the reset, so the ingress counts every beat up to the next start that it
+    // writes. The count crosses to pclk through a synchronizer, so each beat from one lclk
+    // cycle before the rise up to the first start must be counted, and one from the cycle
+    // before that may be. The core drains the FIFO within 12 lclk cycles of the rise, and the
+    // next start ends the discard.
     int drop_limit = 0;
+    int drop_floor = 0;
 
-    task automatic count_late_drops();
+    task automatic count_late_drops(realtime rise);
         int edges;
+        bit started;
         edges = 0;
+        started = 1'b0;
+        drop_limit = 0;
+        drop_floor = 0;
         forever begin
             @(posedge lclk);
-            edges++;
+            if ($realtime > rise)
+                edges++;
             if (in_valid && in_sop && edges >= 12)
                 break;
-            if (in_valid)
+            if (in_valid && $realtime > rise - 2.0 * lclk_period)
                 drop_limit++;
+            if (in_valid && in_sop && $realtime > rise - lclk_period)
+                started = 1'b1;
+            if (in_valid && !started && $realtime > rise - lclk_period + 0.01)
+                drop_floor++;
         end
     endtask
 
@@ -830,24 +842,29 @@
         fall_base = beats_sampled;
         #(41.0 - 2.0 * lclk_period);
         base = beats_sampled;
+        fork
+            count_late_drops($realtime + 2.0 * lclk_period);
+        join_none
+        u_ingress.discard();
+        repeat (8)
+            u_ingress.push(1'b0, 1'b0, 4'h0, 24'(random.word()), random.beat_data());
+        void'(push_traffic(60, 20, 0, 0, 0));
         #(2.0 * lclk_period);
         u_receiver.credit_after_reset = 1'b1;
         prst_n = 1'b1;
-        drop_limit = beats_sampled - base;
-        fork
-            count_late_drops();
-        join_none
         new_value = random.word();
         u_registers.write(REG_HASH_SEED + 16'd20, new_value);
         seeds[5] = new_value;
         u_receiver.delay = 1;
         settle("resets, after prst_n");
 
-        // Beats lost while prst_n is asserted are not counted
-        board.add(COUNT_DROPPED, 0, drop_limit);
+        // Beats lost while prst_n is asserted are not counted, and those discarded after it are
+        if (base - fall_base < 20)
+            bench_fail($sformatf("bench error: only %0d beats sampled during prst_n, too few to fill the FIFO", base - fall_base));
+        board.add(COUNT_DROPPED, drop_floor, drop_limit);
         u_registers.read(REG_BEATS_DROPPED, value);
-        note($sformatf("resets: %0d beats sampled during prst_n, BEATS_DROPPED %0d of at most %0d",
-                       base - fall_base, value, drop_limit));
+        note($sformatf("resets: %0d beats sampled during prst_n, BEATS_DROPPED %0d, expected %0d to %0d",
+                       base - fall_base, value, drop_floor, drop_limit));
         check_register_model("after prst_n alone");
         expect_status(32'h2, "after prst_n alone");
         check_counters("after prst_n alone");
