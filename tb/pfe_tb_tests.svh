@@ -1789,43 +1789,66 @@
     endtask
 
     // Every flip-flop runs on tclk in shift, and the RTL holds no scan chains, so the
-    // functional logic carries a packet held at the ingress pins through the core on tclk.
+    // functional logic carries packets held at the ingress pins through the core on tclk.
+    // Each FIFO entry then loads the ingress register on every edge, whatever the write
+    // pointer, so a read returns the newest beat and the flows of the words never go back.
     // A scan_out that leaves zero shows stitched chains, which load scan_in instead, and
-    // the check is then skipped.
+    // the checks are then skipped.
     task automatic shift_with_beats(int cycles);
-        logic [23:0]  flow;
-        logic [127:0] data;
         int           words;
+        int           backward;
         bit           chains;
+        logic [15:0]  newest;
+        logic [15:0]  earlier;
         ingress_modelled = 1'b0;
-        flow = new_flow();
-        data = random.beat_data();
-        repeat (80)
-            u_ingress.push(1'b1, 1'b1, 4'h0, flow, data);
 
-        // Count the words launched on each tclk edge
+        // Hold each one-beat packet for eight lclk cycles, a little over one tclk period
+        repeat (cycles + 4) begin
+            logic [23:0]  flow;
+            logic [127:0] data;
+            flow = new_flow();
+            data = random.beat_data();
+            repeat (8)
+                u_ingress.push(1'b1, 1'b1, 4'h0, flow, data);
+        end
+
+        // Follow the flows of the words launched on each tclk edge
         words = 0;
+        backward = 0;
+        newest = '0;
+        earlier = '0;
         chains = 1'b0;
         tclk_running = 1'b1;
         repeat (cycles) begin
             @(posedge tclk);
             #1.0;
             scan_in = 8'(random.word());
-            if (ho_valid === 1'b1)
+            if (ho_valid === 1'b1) begin
+                if (words > 0 && $signed(ho_data[55:40] - newest) < 0) begin
+                    if (backward == 0)
+                        earlier = newest;
+                    backward++;
+                end
+                newest = ho_data[55:40];
                 words++;
+            end
             if (scan_out !== 8'h00)
                 chains = 1'b1;
         end
         tclk_running = 1'b0;
         wait (!tclk);
         #20.0;
-        u_ingress.drain();
+        u_ingress.discard();
         ingress_modelled = 1'b1;
-        note($sformatf("modes: %0d tclk shift edges sent %0d words from flow %06h", cycles, words, flow));
+        note($sformatf("modes: %0d tclk shift edges sent %0d words, %0d from an older flow than the word before",
+                       cycles, words, backward));
         if (chains)
-            note("modes: scan_out moved in shift, so scan chains are present and the word count is not checked");
-        else if (words == 0)
-            bench_fail("modes: a packet held at the ingress pins in shift sent no word on tclk");
+            note("modes: scan_out moved in shift, so scan chains are present and the words are not checked");
+        else if (words < 32)
+            bench_fail($sformatf("modes: packets held at the ingress pins in shift sent only %0d words on tclk", words));
+        else if (backward > 0)
+            bench_fail($sformatf("modes: %0d words in shift came from an older flow than the word before, first after flow %04h, so a FIFO entry held its beat on a tclk edge",
+                                 backward, earlier));
     endtask
 
     // Shift, a capture in each domain, and the joint reset that follows them
@@ -1890,9 +1913,12 @@
         enter_shift();
         capture_beat();
 
-        // Run shift on tclk with a packet held at the ingress pins
+        // Run shift on tclk with packets held at the ingress pins and credits to spare
+        set_enable(1'b0);
+        write_credits(255);
+        set_enable(1'b1);
         enter_shift();
-        shift_with_beats(40);
+        shift_with_beats(120);
         leave_test_mode("after the tclk shift");
 
         set_up(8'h00, 1'b0, 50);
