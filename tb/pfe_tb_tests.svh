@@ -170,6 +170,84 @@
         if (latency_checked < 500)
             bench_fail($sformatf("latency: only %0d candidates measured", latency_checked));
         check_counters("latency");
+        one_bank_bursts();
+    endtask
+
+    // A bank serves the oldest beat first, so once a beat is waiting in a full window its
+    // candidate follows the one before it by at most its own lookups in that bank. A table
+    // write to the bank costs one more cycle, and the gap allows two for the output path.
+    // Each heavy beat is followed by six light ones in other banks, so that the next heavy
+    // beat takes the slot behind it and the two wait in the bank alone, in every slot pair.
+    task automatic one_bank_burst(int bank);
+        int gap_limit;
+        int worst;
+        int checked;
+        logic [23:0] flow;
+        packet_record burst;
+        collected_sequence.delete();
+        collected_time.delete();
+        collecting = 1'b1;
+
+        // Queue one packet, two heavy beats and then eight rounds of a heavy and six light beats
+        flow = new_flow();
+        for (int j = 0; j < 58; j++) begin
+            logic [127:0] data;
+            int light;
+            light = (j < 2) ? 0 : (j - 2) % 7;
+            for (int i = 0; i < 16; i++)
+                if (light == 0)
+                    data[8*i +: 8] = {4'(random.word()), 4'(bank)};
+                else
+                    data[8*i +: 8] = {4'(j), 4'(bank + light)};
+            u_ingress.push(j == 0, j == 57, 4'h0, (j == 0) ? flow : 24'(random.word()), data);
+            if (light == 6)
+                u_ingress.push_idle(4);
+        end
+        wait_sampled(1);
+        burst = current;
+        wait_sampled(5);
+        write_table_word(256 * bank + random.between(1, 254), table_data(50), 1'b0);
+        settle($sformatf("latency, burst on bank %0d", bank));
+        collecting = 1'b0;
+        if (burst == null)
+            bench_fail("bench error: the one-bank burst was not modelled");
+
+        // Check the gap of each candidate whose beat was already waiting
+        worst = -100;
+        checked = 0;
+        for (int i = 1; i < collected_sequence.size(); i++) begin
+            int beat;
+            int gap;
+            beat = collected_sequence[i] - burst.sequence_number[0];
+            if (beat <= 0 || beat >= burst.beats() || collected_sequence[i - 1] != collected_sequence[i] - 1)
+                continue;
+            if (collected_time[i - 1] - burst.sampled[beat] < 26.0 * pclk_period)
+                continue;
+            gap = int'((collected_time[i] - collected_time[i - 1]) / pclk_period);
+            gap_limit = burst.lookups[beat] + 3;
+            checked++;
+            if (gap - gap_limit > worst)
+                worst = gap - gap_limit;
+            if (gap > gap_limit)
+                bench_fail($sformatf("latency: %s beat %0d left %0d pclk cycles after beat %0d, over %0d for its %0d lookups in bank %0d",
+                                     burst.name(), beat, gap, beat - 1, gap_limit, burst.lookups[beat], bank));
+        end
+        note($sformatf("latency: bank %0d, %0d waiting beats checked, largest gap %0d cycles from its limit",
+                       bank, checked, worst));
+        if (checked < 8)
+            bench_fail($sformatf("latency: only %0d beats of the burst on bank %0d waited in the window", checked, bank));
+    endtask
+
+    // Run a burst on every bank, each with a table write to its bank midway
+    task automatic one_bank_bursts();
+        note("latency: heavy beats in one bank between light ones, each bank in turn");
+        for (int bank = 0; bank < 16; bank++) begin
+            write_table_word(256 * bank, '1, 1'b0);
+            write_table_word(256 * bank + 255, '1, 1'b0);
+        end
+        for (int bank = 0; bank < 16; bank++)
+            one_bank_burst(bank);
+        check_counters("latency, one-bank bursts");
     endtask
 
     // Packet edges, beats out of protocol, STATUS, ENABLE in mid-packet
