@@ -228,9 +228,11 @@ plan, and rows P1 onwards are faults found during the work.
      - An access starts on the rising edge of ``table_request``, which falls
        for at least one cycle between accesses.
      - Murphi message and pipeline models (rule
-       ``TABLE_REQUEST_TAKEN_ONCE``). The bench does not see it, because a
-       mutant that takes a held request again survived every bench run in
-       the sign-off of run ``route_r3``.
+       ``TABLE_REQUEST_TAKEN_ONCE``). The bench does not see it: a mutant
+       that takes a held request again survives every bench run, and an
+       RTL copy with that fault passes the one-bank bursts of
+       ``test=latency``, whose table write lands while the bank has
+       cycles to spare.
    * - P3
      - With the slot hold in place, ``STATUS`` read idle for one cycle after
        the last beat of a packet left the read stage, because the conflict
@@ -248,9 +250,10 @@ plan, and rows P1 onwards are faults found during the work.
      - The test enables are driven from ``test_mode`` and ``scan_en``.
      - bench ``test=modes``, shift on ``tclk`` with a packet held at the
        ingress; scan shift simulation (``tests/scan/run_scan.py``) on run
-       ``route_r3``, which checks the clock of every chain element. A
-       mutant that ties one FIFO entry's test enable low survived the bench
-       in that sign-off.
+       ``route_r3``, which checks the clock of every chain element. In the
+       bench's shift step each one-beat packet is held for about one
+       ``tclk`` period, and a word from an older flow than the word before
+       shows a FIFO entry that held its beat on a shift edge.
    * - P5
      - The first placement failed by 65 ps on a path from the ``pclk``
        reset synchronizer through the read enable into 152 data flip-flops.
@@ -303,5 +306,9 @@ plan, and rows P1 onwards are faults found during the work.
      - low
      - None. The drop count crosses to ``pclk`` two cycles late, so the
        last drops before the release reach the total after it.
-     - Not covered. The bench's ``test=loss`` and ``test=resets`` count no
-       drops near a ``prst_n`` release.
+     - bench ``test=resets``, ``prst_n`` alone in mid-traffic, with beats
+       lost during the reset and eight middle beats across the release:
+       ``BEATS_DROPPED`` must count every beat sampled from one ``lclk``
+       cycle before the rise up to the next start, and may count one more
+       cycle before that and the beats up to the first start 12 edges
+       after the rise (seed 7 reads 8 within 7 to 17)
