@@ -90,7 +90,7 @@ lost beat but not the beats discarded after it fails::
 
    [9057000] BENCH FAIL after prst_n alone: BEATS_DROPPED is 0, expected 7 to 17
 
-The old check passed that copy.
+The old check, whose lower bound was zero, was not run on that copy.
 
 Results
 -------
@@ -130,21 +130,24 @@ passes with two survivors, mutants 4 and 91, where it had three:
 
    * - Fault in the copy
      - Run
-     - Before
-     - After
-   * - ``slot_older`` of slot 7 over slot 6 stuck at 0
+     - Old bench
+     - New bench
+   * - ``slot_older`` of slot 7 over slot 6 stuck at 0, every bank
      - ``test=latency +seed=2``
-     - pass
+     - not run (in bank 0 alone, mutant 4 survived)
      - fail, double grant
    * - ``table_load`` without ``!request_seen``
      - ``test=latency +seed=2``
-     - pass
+     - not run (in bank 11, mutant 91 survived)
      - pass
    * - FIFO entry 11 test enable at 0
      - ``test=modes +seed=9``
-     - pass
+     - not run (mutant 16 survived)
      - fail, older flow in shift
    * - discarded beats not counted
      - ``test=resets +seed=7``
-     - pass
+     - not run
      - fail, ``BEATS_DROPPED`` 0
+
+The old bench was not run on the faulty copies, and neither gate-level
+simulation nor coverage was run with the new checks.
