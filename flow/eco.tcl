@@ -288,6 +288,22 @@ foreach {- sources} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $file]] {
 }
 close $file
 puts "eco: $marked nets beside the route stage's markers"
+
+# Add the nets at pins that an earlier try of this stage found without
+# access points
+set access_nets $::env(RESULTS_DIR)/${stem}_access_nets.txt
+if {[file exists $access_nets]} {
+    set file [open $access_nets]
+    foreach name [lsort -unique [split [string trim [read $file]] \n]] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            error "eco: net $name of $access_nets is missing"
+        }
+        dict set touched $name $net
+        puts "eco: $name routed again for a pin without access point"
+    }
+    close $file
+}
 set file [open $route_report]
 set pfe_markers [regexp -all -line {^violation type} [read $file]]
 close $file
@@ -325,6 +341,42 @@ proc pfe_keep_unrouted_guides {} {
     return $unrouted
 }
 set rerouted [pfe_keep_unrouted_guides]
+
+# Route in detail, and name the nets at pins without access points
+# The router can stop with DRT-1231 on a pin of a net that no change
+# touched (run clean_r4, the SE pin of a request flop, after a clock pin
+# moved between two leaves). By then it has taken every wire out of the
+# database, so the session cannot go on. The nets at the pins that it
+# names are written to ${stem}_access_nets.txt, and the make target runs
+# the stage again, which routes those nets with the changed ones.
+proc pfe_detailed_route {route_args nets_file} {
+    set block [ord::get_db_block]
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$route_args} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+        return
+    }
+    set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+    if {![llength $pins]} {
+        error $message
+    }
+    set file [open $nets_file a]
+    foreach {- name} $pins {
+        set slash [string last / $name]
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            close $file
+            error "eco: no instance for pin $name"
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+        puts "eco: [$net getName] to be routed again for pin $name"
+        puts $file [$net getName]
+    }
+    close $file
+    error "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, nets listed in $nets_file"
+}
+
 puts "eco: $added cells added, $changed resized or moved, $removed removed, [dict size $touched] nets touched"
 
 # Leave the routing as it was when no net changed
@@ -344,14 +396,14 @@ if {[dict size $touched] == 0} {
     append_env_var route_args REPAIR_PDN_VIA_LAYER -repair_pdn_vias 1
     append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
     lappend route_args -output_drc $drc_report -drc_report_iter_step 5 -verbose 1
-    detailed_route {*}$route_args
+    pfe_detailed_route $route_args $access_nets
 
     # Repair antennas as the route stage does
     set antenna_rounds 0
     while {!$::env(SKIP_ANTENNA_REPAIR_POST_DRT) && [check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
         repair_antennas
         incr rerouted [pfe_keep_unrouted_guides]
-        detailed_route {*}$route_args
+        pfe_detailed_route $route_args $access_nets
         incr antenna_rounds
     }
     check_antennas -report_file $::env(REPORTS_DIR)/${stem}_antennas.log

@@ -139,8 +139,7 @@ flow-eco: $(PFE_BUILD)/floorplan.mk
 flow-route-fix: $(PFE_BUILD)/floorplan.mk
 	test -f $(PFE_REPORTS)/5_route_drc.rpt
 	if grep -q '^violation type' $(PFE_REPORTS)/5_route_drc.rpt; then \
-		$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=5_4_fix \
-			PFE_ECO_REPAIR=0 PFE_ECO_STEM=5_4_fix; \
+		$(strip $(call pfe_eco_run,5_4_fix,PFE_ECO_REPAIR=0)); \
 	else \
 		cp $(PFE_RESULTS)/5_3_fillcell.odb $(PFE_RESULTS)/5_4_fix.odb; \
 		cp $(PFE_REPORTS)/5_route_drc.rpt $(PFE_REPORTS)/5_4_fix_drc.rpt; \
@@ -154,12 +153,30 @@ flow-eco-swap: $(PFE_BUILD)/floorplan.mk
 	cp $(PFE_RESULTS)/5_4_swap.odb $(PFE_RESULTS)/5_route.odb
 	cp $(PFE_RESULTS)/5_4_swap.sdc $(PFE_RESULTS)/5_route.sdc
 
+# Run the routed-database ECO with stem $(1) and settings $(2)
+# Where its detailed route stops on pins without access points, the stage
+# adds their nets to a list and runs again from its input, up to three more
+# times (flow/eco.tcl). Any other failure ends it. The log of each failed
+# try is kept beside the last one.
+define pfe_eco_run
+	nets=$(PFE_RESULTS)/$(1)_access_nets.txt; \
+	rm -f $$nets; \
+	for try in 1 2 3 4; do \
+		listed=$$(cat $$nets 2>/dev/null | wc -l); \
+		if $(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) PFE_ECO_STEM=$(1) $(2); then \
+			break; \
+		fi; \
+		test $$try -lt 4 && test $$(cat $$nets 2>/dev/null | wc -l) -gt $$listed || exit 1; \
+		cp $(PFE_LOGS)/$(1).log $(PFE_LOGS)/$(1)_try$$try.log; \
+		echo "eco: $(1) again with the nets at pins without access points"; \
+	done
+endef
+
 # A routed-database ECO on the routed database whose result stands in for
 # it only when the stage's verdict reads keep (flow/eco.tcl)
 define pfe_eco_judged
 	rm -f $(PFE_RESULTS)/$(1)_verdict.txt
-	$(PFE_ORFS) run RUN_SCRIPT=$(PFE_ROOT)/flow/eco.tcl RUN_LOG_NAME_STEM=$(1) \
-		PFE_ECO_REPAIR=$(2) PFE_ECO_INPUT=5_route.odb PFE_ECO_STEM=$(1) PFE_ECO_MARKERS=5_4_fix_drc.rpt
+	$(call pfe_eco_run,$(1),PFE_ECO_REPAIR=$(2) PFE_ECO_INPUT=5_route.odb PFE_ECO_MARKERS=5_4_fix_drc.rpt)
 	cat $(PFE_RESULTS)/$(1)_verdict.txt
 	if grep -q '^keep:' $(PFE_RESULTS)/$(1)_verdict.txt; then \
 		cp $(PFE_RESULTS)/$(1).odb $(PFE_RESULTS)/5_route.odb; \

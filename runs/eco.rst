@@ -325,6 +325,46 @@ The project's own ``clock_tree`` and ``reset_cases`` checks were not run
 again on ``eco_rel``. Its clock tree is that of ``release_1_0``, whose
 ``clock_tree`` figures stand, and ``reset_cases`` runs on the RTL.
 
+Pins without access points (run ``eco_access``)
+-----------------------------------------------
+
+Run ``clean_r4`` stopped in its clock-pin ECO. The stage had moved one
+clock pin between two leaves and touched no cell, and in the first
+iteration of its detailed route the router stopped on a pin of a
+scan-enable net that no change had touched::
+
+   eco: 0 cells added, 0 resized or moved, 0 removed, 2 nets touched
+   [ERROR DRT-1231] Pin u_conflict_window.g_bank\[9\].u_table_bank.u_bank_pick.requests\[101\]$_DFF_P_/SE does not have access point
+   Error: eco.tcl, 365 DRT-1231
+
+A first recovery in the same session, which routed that net again and
+called the router a second time, showed why the stage must start over: by
+the error the router had taken every wire out of the database, and the
+second call found 103,260 nets without wires or guides. So the stage now
+catches the error, writes the nets at the pins that the router names to
+``${stem}_access_nets.txt`` and fails, and its make target runs it again
+from its input (up to three more tries, and only while the list grows). A
+try that finds the list routes those nets with the changed ones.
+
+The stage ran again on the swapped database of ``clean_r4`` (run
+``eco_access``, 8 threads, 36 minutes for both tries). The first try stopped
+on the same pin and listed its net, and the second routed it with the two
+changed nets::
+
+   eco: net27158 to be routed again for pin u_conflict_window.g_bank\[9\].u_table_bank.u_bank_pick.requests\[101\]$_DFF_P_/SE
+   Error: eco.tcl, 417 eco: DRT-1231 on 1 pins, nets listed in .../5_4_clock_access_nets.txt
+   eco: 5_4_clock again with the nets at pins without access points
+   eco: net27158 routed again for a pin without access point
+   eco: 0 cells added, 0 resized or moved, 0 removed, 3 nets touched
+   [INFO DRT-0199]   Number of violations = 0.
+   eco: 3 nets routed, 0 routing violations, 0 antenna rounds
+   eco: after, 1 of 10868 clock pins over 60 ps at TT, worst 60.048 ps
+   keep: no figure worse
+
+Setup, hold and slew stayed as the swaps left them (+3.1 ps at SS, -1.1 ps
+at FF, 15 slew pins), and the one clock pin still over the bar has no
+nearer leaf; that tree is not the flow's, so the run went no further.
+
 What was not checked
 --------------------
 
