@@ -42,6 +42,51 @@ foreach inst [$block getInsts] {
 }
 puts "cts_setup: $swapped clock gates swapped to ICGx4_ASAP7_75t_SL"
 
+# Clone each slot clock gate beside its flops
+# Each request-store slot gate drives 329 flops spread over the whole
+# core, so the builder gave it a root, one or two branch levels and long
+# leaves below the gate (run clean_r3: 21.9 ps root, 46.5 ps branch, 97.8 ps
+# leaf), and matched every other register to it with delay buffers. The
+# gate's flops are split at the median of their longer side, each half on a
+# copy of the gate at its centre, until no gate drives more than
+# PFE_GATE_SINKS flops. Each copy then stands beside its flops at the depth
+# of a leaf, with the same clock, enable and test enable. The flow leaves
+# the gates whole unless PFE_GATE_SINKS is set (runs/clock_trees.rst,
+# variant cts12).
+source $::env(PFE_ROOT)/flow/split_sinks.tcl
+set ::pfe_gate_clones 0
+proc pfe_clone_gate {gate limit} {
+    set block [ord::get_db_block]
+    set sinks {}
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+            lappend sinks [list $x $y $iterm]
+        }
+    }
+    if {[llength $sinks] <= $limit} {
+        return
+    }
+    set name "[$gate getName]_clone[incr ::pfe_gate_clones]"
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    set copy_net [odb::dbNet_create $block ${name}_gclk]
+    foreach pin {CLK ENA SE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect $copy_net
+    pfe_split_sinks $sinks $gate $copy $copy_net
+    pfe_clone_gate $gate $limit
+    pfe_clone_gate $copy $limit
+}
+if {[info exists ::env(PFE_GATE_SINKS)]} {
+    foreach inst [$block getInsts] {
+        if {[string match "*u_request_store.g_slot*u_clock_gate*" [$inst getName]] && [string match "ICG*" [[$inst getMaster] getName]]} {
+            pfe_clone_gate $inst $::env(PFE_GATE_SINKS)
+        }
+    }
+    puts "cts_setup: $::pfe_gate_clones slot clock gate copies"
+}
+
 # Legalize and lock the OCCs for the tree builder
 detailed_placement
 foreach inst $occ_cells {

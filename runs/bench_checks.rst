@@ -121,7 +121,7 @@ passes with two survivors, mutants 4 and 91, where it had three:
      - 4, 16, 91
      - 4, 91
 
- The nine runs take
+The nine runs take
 7.9 s of simulation together, against 6.6 s before, and the bench check
 125 s with its build, against 98 s, on a shared machine.
 

@@ -533,3 +533,97 @@ as ``cts11`` did. No stage reads it yet:
 the tree has not been through the ECO stages, views and sign-off, and
 ``clean_r4`` showed that a new tree can leave hold and clock pins for the
 ECO that it then has to clear.
+
+Slot clock gates cloned beside their flops (``cts12``, ``cts13``)
+------------------------------------------------------------------
+
+Every tree so far kept the request store's eight slot clock gates whole.
+Each drives 329 flip-flops spread over the whole core, so below its gate
+the builder needs a root, one or two branch levels and long leaves, and
+it matches the register tree to that depth with delay buffers. The clock
+tree stage can now clone each slot gate before the builder runs
+(``PFE_GATE_SINKS`` in ``flow/cts_setup.tcl``): the gate's flip-flops are
+split at the median of their longer side, each half on a copy of the gate
+at its centre, until no copy drives more than ``PFE_GATE_SINKS``. Every
+copy shares the gate's clock, enable and test enable, and the builder sees
+the copies as sinks of the trunk beside their flip-flops. Variant ``cts12``
+(at most 40 flip-flops, 120 copies) and ``cts13`` (at most 20, 192 copies)
+ran on the placed database of ``reset_r1`` with the flow of the ``cts11``
+tree through the tree's repair, from a scratch copy of the flow (4
+threads). On placement estimates at SS (max arrivals; hold buffers and
+slack from the stage's own lines):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``cts11``
+     - ``cts12``
+     - ``cts13``
+   * - ``pclk`` earliest, ps
+     - 346.9
+     - 360.6
+     - 360.2
+   * - ``pclk`` latest, ps
+     - 405.8
+     - 406.4
+     - 406.0
+   * - skew, ps
+     - 58.9
+     - 45.8
+     - 45.8
+   * - latest sink
+     - a slot 6 flip-flop
+     - SRAM of bank 11
+     - SRAM of bank 11
+   * - leaves split, halves split again
+     - 123, 121
+     - 52, 26
+     - 52, 26
+   * - hold buffers
+     - 5,425
+     - 5,355
+     - 5,412
+   * - after repair, setup at SS; hold at FF
+     - -0.1 ps; +7.4 ps
+     - -0.4 ps; +9.4 ps
+     - -0.2 ps; -4.4 ps
+
+The clock paths of ``flow/report_clock_tree.tcl`` (``make flow-report-cts``,
+SS, placement estimates; arrival and step, ps) show where the time went.
+In ``cts11`` the latest sink is a slot flip-flop below the whole gate::
+
+   pclk (in)                                          30.9   30.9
+   u_pclk_occ.u_mux/_4_                              117.2   63.3
+   delaybuf_1_pclk                                   183.3   66.2
+   clkbuf_0_pclk_core                                219.2   35.9
+   clkbuf_1_0__f_pclk_core                           240.1   20.9
+   g_slot[6].u_clock_gate/u_cell                     261.6   21.5
+   clkbuf_0_...g_slot[6].slot_clock                  284.8   23.3
+   clkbuf_1_0_0_...g_slot[6].slot_clock              330.2   45.3
+   clkbuf_leaf_1_...g_slot[6].slot_clock             400.2   70.0
+   request_entries[1419]/CLK                         405.9    5.8
+
+In ``cts12`` the slot flip-flops are now the earliest sinks, one leaf level
+below a copy of the gate, and the latest sink is an SRAM on the register
+tree::
+
+   earliest                                       latest
+   u_pclk_occ.u_mux/_4_           121.5  67.6     u_pclk_occ.u_mux/_4_           121.5  67.6
+   clkbuf_0_pclk_core             207.0  85.6     clkbuf_0_pclk_core_regs        206.1  84.6
+   clkbuf_1_0_0_pclk_core         239.8  32.8     clkbuf_1_1_0_pclk_core_regs    236.3  30.2
+   clkbuf_2_1__f_pclk_core        265.0  25.1     clkbuf_2_2_0_pclk_core_regs    261.7  25.4
+   clkbuf_leaf_3_pclk_core        301.2  36.3     clkbuf_3_5_0_pclk_core_regs    294.2  32.5
+   g_slot[7]...u_cell_clone108    323.2  21.9     clkbuf_branch_2                355.5  61.3
+   clkbuf_0_..._clone108_gclk     342.1  19.0     sram_clkbuf_4                  394.6  39.1
+   clkbuf_1_1__f_..._clone108     361.5  19.4     g_bank[11]...u_macro/clk       406.5
+   request_entries[1639]/CLK      361.8   0.4
+
+The copies did what they were meant to: the gated flip-flops sit at the
+depth of the register tree's leaves, the builder's delay buffer on the
+trunk is gone, and the spread of the tree falls by 13 ps. Insertion does
+not fall, because the register tree itself takes the latest path: 85 ps of
+unbuffered trunk wire from the OCC multiplexer to the tree's root, four
+levels, and the branch split's buffer and the SRAM buffer to bank 11's
+clock pin. The smaller copies of ``cts13`` change nothing on the tree and
+leave hold at -4.4 ps at FF after repair, so only ``cts12`` went on.
