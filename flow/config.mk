@@ -31,6 +31,10 @@ export PFE_CLOCK_SLEW_TT_PS = 60
 # setup slack at SS, so that the signed-off setup figure does not rest on
 # the last tenth of a picosecond (on route_r4 one swap took 0.2 ps to 5.9).
 export PFE_SWAP_SETUP_MARGIN_PS = 3
+# It also slows the cells on hold paths with less than this much slack at
+# either corner, because a chip's flat timing reads hold inside a block 4 to
+# 6 ps worse than the block alone ('signoff help closing', ASAP7 at size).
+export PFE_SWAP_HOLD_MARGIN_PS = 2
 
 # Synthesis
 # LVT comes first, so flops and clock buffers are LVT and SLVT is taken only where speed needs it.
@@ -74,6 +78,10 @@ export PRE_CTS_TCL        = $(PFE_ROOT)/flow/cts_setup.tcl
 export POST_CTS_TCL       = $(PFE_ROOT)/flow/cts_done.tcl
 export PFE_SDC_FILE       = $(PFE_ROOT)/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+# Each request-store slot clock gate is cloned beside its flops until no
+# copy drives more than this many, so that the gated flops sit at the depth
+# of the register tree's leaves (variant cts12, runs/clock_trees.rst).
+export PFE_GATE_SINKS     = 40
 # Sink clusters of up to 40 flops within 70 um leave one level fewer than
 # the builder's own choice of 30 and 50 um: at SS on placement estimates,
 # lclk skew fell from 40 to 23 ps and the pclk mean arrival from 416 to

@@ -1,21 +1,8 @@
 # Branch split and delay-buffer trim for the clock tree stage
-# No stage of the flow reads this file yet. Variant cts11 (runs/clock_trees.rst)
-# sourced it from flow/cts_done.tcl after the constraints are read again with
-# the tree in place, and before the OCC's own flops are balanced, as
-#
-#   source $::env(PFE_ROOT)/flow/cts_branches.tcl
-#   foreach clock {pclk lclk} {
-#       pfe_split_branches 100 8 $clock 15.0 20.0
-#   }
-#   global_connect
-#   foreach clock {pclk lclk} {
-#       pfe_trim_delay_buffers $clock 2.0
-#   }
-#
-# It uses pfe_driver and pfe_rise_arrival of flow/cts_done.tcl and
-# pfe_split_sinks of flow/split_sinks.tcl. Routed on the placed database of
-# reset_r1, that tree read pclk at SS from 340.7 to 405.0 ps (skew 64.2 ps),
-# against 342.4 to 431.3 ps (88.9 ps) for the flow's tree in run clean_r3.
+# flow/cts_done.tcl sources this file once the constraints are read again
+# with the tree in place, and before the OCC's own flops are balanced. It
+# uses pfe_driver and pfe_rise_arrival of flow/cts_done.tcl and
+# pfe_split_sinks of flow/split_sinks.tcl.
 
 # Late arrivals at SS of a tree's sinks, the OCC's own flops aside
 # Returns a dictionary from each sink pin's name to its arrival and pin.

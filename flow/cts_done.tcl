@@ -367,6 +367,16 @@ proc pfe_occ_balance {clock} {
     }
 }
 
+# Split the wide nets above the leaves and trim late delay buffers
+source $::env(PFE_ROOT)/flow/cts_branches.tcl
+foreach clock {pclk lclk} {
+    pfe_split_branches 100 8 $clock 15.0 20.0
+}
+global_connect
+foreach clock {pclk lclk} {
+    pfe_trim_delay_buffers $clock 2.0
+}
+
 foreach clock {pclk lclk} {
     pfe_occ_balance $clock
 }

@@ -50,9 +50,8 @@ puts "cts_setup: $swapped clock gates swapped to ICGx4_ASAP7_75t_SL"
 # gate's flops are split at the median of their longer side, each half on a
 # copy of the gate at its centre, until no gate drives more than
 # PFE_GATE_SINKS flops. Each copy then stands beside its flops at the depth
-# of a leaf, with the same clock, enable and test enable. The flow leaves
-# the gates whole unless PFE_GATE_SINKS is set (runs/clock_trees.rst,
-# variant cts12).
+# of a leaf, with the same clock, enable and test enable. Without
+# PFE_GATE_SINKS the gates stay whole.
 source $::env(PFE_ROOT)/flow/split_sinks.tcl
 set ::pfe_gate_clones 0
 proc pfe_clone_gate {gate limit} {

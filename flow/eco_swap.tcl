@@ -143,14 +143,19 @@ for {set round 0} {$round < 10} {incr round} {
 puts "eco: $swapped cells swapped for setup"
 
 # Slow the cells ahead of each hold miss
-# Each failing endpoint at either corner is followed back through its
-# drivers, and each cell on the way is tried one flavour slower, until the
-# endpoint meets hold with setup still met.
+# Each endpoint at either corner with less than PFE_SWAP_HOLD_MARGIN_PS of
+# hold slack (0 unless set) is followed back through its drivers, and each
+# cell on the way is tried one flavour slower, until the endpoint reaches
+# the margin with setup still met.
+if {![info exists ::env(PFE_SWAP_HOLD_MARGIN_PS)]} {
+    set ::env(PFE_SWAP_HOLD_MARGIN_PS) 0
+}
+set ::pfe_hold_margin $::env(PFE_SWAP_HOLD_MARGIN_PS)
 set swapped 0
 for {set round 0} {$round < 10} {incr round} {
     set ends {}
     foreach corner {fast slow} {
-        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max 0.0 -group_path_count 200 -endpoint_path_count 1] {
+        foreach path [find_timing_paths -path_delay min -corner $corner -slack_max $::pfe_hold_margin -group_path_count 200 -endpoint_path_count 1] {
             lappend ends [get_property $path endpoint]
         }
     }
@@ -166,7 +171,7 @@ for {set round 0} {$round < 10} {incr round} {
             }
             lassign $found inst driver
             incr swapped [pfe_try_swap $inst -1 pfe_setup_met]
-            if {[get_property $endpoint slack_min] >= 0.0} {
+            if {[get_property $endpoint slack_min] >= $::pfe_hold_margin} {
                 break
             }
             set inputs [get_pins -of_objects [$driver instance] -filter "direction == input"]
@@ -182,7 +187,7 @@ for {set round 0} {$round < 10} {incr round} {
         set inst [sta::sta_to_db_inst [$endpoint instance]]
         foreach step {1 -1} {
             set before [get_property $endpoint slack_min]
-            if {$before >= 0.0} {
+            if {$before >= $::pfe_hold_margin} {
                 break
             }
             set master [pfe_flavour $inst $step]
@@ -205,7 +210,7 @@ puts "eco: $swapped cells swapped for hold"
 # Speed up the drivers of slew misses
 # A faster driver may shorten a hold path, so hold may not fall below
 # where the swaps above left it.
-set ::pfe_hold_floor [expr {min(0.0, [worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+set ::pfe_hold_floor [expr {min($::pfe_hold_margin, [worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
 sta::redirect_string_begin
 report_check_types -max_slew -violators
 set report [sta::redirect_string_end]
@@ -234,7 +239,7 @@ puts "eco: [llength [lsort -unique $pins]] slew pins, $swapped drivers swapped"
 # flavour with the least input capacitance, and the driver steps to a
 # faster one, while setup stays met and hold stays where the swaps above
 # left it.
-set ::pfe_hold_floor [expr {min(0.0, [worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
+set ::pfe_hold_floor [expr {min($::pfe_hold_margin, [worst_slack -min -corner fast], [worst_slack -min -corner slow])}]
 set swapped 0
 for {set round 0} {$round < 4} {incr round} {
     set over [pfe_clock_pins_tt 5_4_swap_before "round $round"]

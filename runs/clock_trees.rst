@@ -627,3 +627,38 @@ unbuffered trunk wire from the OCC multiplexer to the tree's root, four
 levels, and the branch split's buffer and the SRAM buffer to bank 11's
 clock pin. The smaller copies of ``cts13`` change nothing on the tree and
 leave hold at -4.4 ps at FF after repair, so only ``cts12`` went on.
+
+``cts12`` went through global route (7 threads: no overflow, ``pclk``
+setup +51.9 ps at SS against +58.4 ps for ``cts11``, 509 hold buffers
+against 555) and detailed route (7 threads, 48 minutes beside other runs,
+0 violations). The clock check on that routed database (its own
+extraction, func), before any ECO, read::
+
+   mode     corner clock  sinks      min      max     skew   insert
+   func     SS     lclk    2784    239.1    280.7     41.6    280.7
+   func     SS     pclk    7993    335.3    397.8     62.5    397.8
+   func     TT     pclk    7993    256.9    308.2     51.3    308.2
+   func     FF     pclk    7993    216.3    262.3     45.9    262.3
+
+   latest   OCC multiplexer    96.4   45.6  u_pclk_occ.u_mux/_4_
+   latest   root              181.4   85.0  clkbuf_0_pclk_core
+   latest   branch            219.4   38.0  clkbuf_1_1_0_pclk_core
+   latest   branch            249.2   29.8  clkbuf_2_3__f_pclk_core
+   latest   delay buffer      282.0   32.8  delaybuf_1_pclk
+   latest   leaf              312.1   30.1  clkbuf_leaf_14_pclk_core
+   latest   clock gate        333.7   21.6  ...g_slot[7].u_clock_gate/u_cell_clone106_clone115_clone117
+   latest   root              352.3   18.6  clkbuf_0_..._clone117_gclk
+   latest   branch            377.4   25.1  clkbuf_1_1__f_..._clone117_gclk
+   latest   sink              397.8   20.4  ...request_entries[1715]$_DFF_P_/CLK
+   earliest root              179.6   83.2  clkbuf_0_pclk_core_regs
+   earliest branch            335.0   31.7  clkbuf_split_0 (four levels before it)
+   earliest sink              335.3    0.3  ...read_data[103]$_DFFE_PP_/CLK
+
+Against ``cts11`` routed (340.7 to 405.0 ps at SS, skew 64.2 ps; after its
+ECO stages 56.1 ps at TT and 52.8 ps at FF, run ``cts11_eco`` in
+``runs/runs.csv``), ``cts12`` is 7.2 ps earlier at the latest sink and has
+less skew at every corner, so it is the tree that the flow takes
+(``PFE_GATE_SINKS = 40`` in ``flow/config.mk``). Insertion is still 47.8 ps
+over the target. Both roots sit at the end of 83 to 85 ps of unbuffered
+trunk from the OCC multiplexer, and the builder still puts a delay buffer
+on the trunk of the gated copies.

@@ -46,3 +46,7 @@ cts10,clock tree,-0.5,,+7.6,,,,"on the placed database of reset_r1, nets above t
 clean_r3,whole make signoff from a clean checkout,+5.7,0.0,+0.02,0,0,14244,"8 threads, commit 0ee9118, empty HOME, 190 min 30 s, clone unchanged; every figure equals reset_r2b's; SIGNOFF PASS, 28 passed (record included); own checks pass but clock_tree (pclk at SS 342.4 to 431.3 ps, skew 88.9 ps), which is pending"
 clean_r4,whole make signoff from a clean checkout,+3.1,,-1.1,0,0,,"8 threads, commit 1a60e62 (cts10 tree), beside clean_r3; global route pclk +54.0 ps, 501 hold buffers; detailed route 37 min, 0 violations; after swaps 15 slew pins and 2 clock pins over 60 ps at TT; own clock check on the swapped database pclk at SS 323.3 to 406.7 ps (skew 83.4 ps); stopped in the clock-pin ECO's detailed route on DRT-1231; tree change taken out again"
 cts11,clock tree,-0.1,,+7.4,,,,"on the placed database of reset_r1, the cts10 split kept to late branches (latest sink 15 ps after the mean, and earliest 20 ps after the tree's earliest or latest within 15 ps of the tree's latest): 17 nets split, 5 kept, slot 1 delay buffer removed; pclk 346.9 to 405.8 ps at SS on placement estimates; 5425 hold buffers; global route no overflow, pclk +58.4 ps, 555 hold buffers; detailed route 28 min on 12 threads, 0 violations; own clock check on the routed database pclk at SS 340.7 to 405.0 ps (skew 64.2 ps), lclk 40.8 ps; procedures in flow/cts_branches.tcl, not read by the flow"
+cts12,clock tree,-0.4,,+9.4,,,,"on the placed database of reset_r1 with the cts11 tree, each slot clock gate cloned beside its flops until no copy drives more than 40 (120 copies): pclk 360.6 to 406.4 ps at SS on placement estimates (cts11 346.9 to 405.8); latest sink the SRAM of bank 11 on the register tree; 52 leaves split; 5355 hold buffers (5425)"
+cts13,clock tree,-0.2,,-4.4,,,,"as cts12 with at most 20 flops a copy (192 copies): pclk 360.2 to 406.0 ps at SS on placement estimates; 5412 hold buffers; hold -4.4 ps at FF after repair; not routed"
+eco_access,clock-pin ECO on clean_r4's swapped database,+3.1,,-1.1,,0,,"8 threads; first try stopped on DRT-1231 at the SE pin of a request flop and listed its net, second try routed it with the 2 changed nets, 0 violations, 36 min for both; 1 of 10868 clock pins over 60 ps at TT (2 before), kept"
+cts11_eco,ECO stages on cts11's routed database,+4.3,,+1.3,0,0,,"route fix, swaps with the 2 ps hold margin, clock-pin and slew ECOs from a scratch copy of the flow, 7 threads; swaps: 6 for setup, 17 for hold, hold -6.2 to +1.4 ps at FF; clock-pin ECO moved 7 pins (worst 102.1 ps at TT), 6 nets routed with 0 violations, 0 pins over 60 ps, worst 57.503 ps, kept; slew ECO 2 cells, 6 nets, 0 violations, 21 slew pins to 0, kept; own clock check pclk at SS 340.7 to 405.0 ps (skew 64.3 ps), TT 56.1 ps, FF 52.8 ps"
