@@ -173,15 +173,9 @@
         one_bank_bursts();
     endtask
 
-    // A bank serves the oldest beat first, so once a beat is waiting in a full window its
-    // candidate follows the one before it by at most its own lookups in that bank. A table
-    // write to the bank costs one more cycle, and the gap allows two for the output path.
     // Each heavy beat is followed by six light ones in other banks, so that the next heavy
     // beat takes the slot behind it and the two wait in the bank alone, in every slot pair.
     task automatic one_bank_burst(int bank);
-        int gap_limit;
-        int worst;
-        int checked;
         logic [23:0] flow;
         packet_record burst;
         collected_sequence.delete();
@@ -212,7 +206,16 @@
         if (burst == null)
             bench_fail("bench error: the one-bank burst was not modelled");
 
-        // Check the gap of each candidate whose beat was already waiting
+        check_burst_gaps(burst, bank, 8, "burst");
+    endtask
+
+    // A bank serves the oldest beat first, so once a beat is waiting in a full window its
+    // candidate follows the one before it by at most its own lookups in that bank. A table
+    // write to the bank costs one more cycle, and the gap allows two for the output path.
+    task automatic check_burst_gaps(packet_record burst, int bank, int least, string what);
+        int gap_limit;
+        int worst;
+        int checked;
         worst = -100;
         checked = 0;
         for (int i = 1; i < collected_sequence.size(); i++) begin
@@ -232,10 +235,103 @@
                 bench_fail($sformatf("latency: %s beat %0d left %0d pclk cycles after beat %0d, over %0d for its %0d lookups in bank %0d",
                                      burst.name(), beat, gap, beat - 1, gap_limit, burst.lookups[beat], bank));
         end
-        note($sformatf("latency: bank %0d, %0d waiting beats checked, largest gap %0d cycles from its limit",
-                       bank, checked, worst));
-        if (checked < 8)
-            bench_fail($sformatf("latency: only %0d beats of the burst on bank %0d waited in the window", checked, bank));
+        note($sformatf("latency: %s on bank %0d, %0d waiting beats checked, largest gap %0d cycles from its limit",
+                       what, bank, checked, worst));
+        if (checked < least)
+            bench_fail($sformatf("latency: only %0d beats of the %s on bank %0d waited in the window", checked, what, bank));
+    endtask
+
+    // Write a table word of the bank while heavy beats keep it busy. The bank loses exactly
+    // one cycle to the write, so the gap bound of the burst holds across it.
+    task automatic write_in_backlog(int bank);
+        logic [23:0] flow;
+        logic [17:0] address;
+        logic [63:0] data;
+        int word;
+        packet_record burst;
+        collected_sequence.delete();
+        collected_time.delete();
+        collecting = 1'b1;
+
+        // Load the address and low half before the heavy beats arrive
+        word = 256 * bank + random.between(1, 254);
+        data = table_data(50);
+        address = {12'(word), 6'(random.below(64))};
+        u_registers.write(REG_TABLE_ADDR, 32'(address));
+        table_address_model = address;
+        u_registers.write(REG_TABLE_DATA_LO, data[31:0]);
+        table_low_model = data[31:0];
+
+        // Queue 20 heavy beats, then write the high half once all have arrived, so that the
+        // write lands after the first beats have left and the rest still wait in the bank
+        flow = new_flow();
+        for (int j = 0; j < 20; j++) begin
+            logic [127:0] beat_data;
+            for (int i = 0; i < 16; i++)
+                beat_data[8*i +: 8] = {4'(random.word()), 4'(bank)};
+            u_ingress.push(j == 0, j == 19, 4'h0, (j == 0) ? flow : 24'(random.word()), beat_data);
+        end
+        wait_sampled(1);
+        burst = current;
+        wait_sampled(19);
+        u_registers.write(REG_TABLE_DATA_HI, data[63:32]);
+        table_high_model = data[63:32];
+        table_word[word] = data;
+        table_known[word] = 1'b1;
+        settle($sformatf("latency, table write in a backlog on bank %0d", bank));
+        collecting = 1'b0;
+        if (burst == null)
+            bench_fail("bench error: the backlogged burst was not modelled");
+        check_burst_gaps(burst, bank, 12, "backlog with a table write");
+    endtask
+
+    // Wait the head beat in another bank while the beats behind it queue in this bank. In each
+    // round the heavy beat A in the other bank is followed by a heavy beat B in this bank, five
+    // light beats elsewhere, a light beat in this bank that fills the window, and one more light
+    // beat, so that A takes the next slot each round and the oldest and youngest beats behind
+    // it wait in this bank together. Row 0 of the bank holds only bit 0, and B's lane 0 misses
+    // in row 0, so a lookup taken for the wrong slot or lane shows in a hit mask.
+    task automatic head_elsewhere_rounds(int bank);
+        int other;
+        logic [23:0] flow;
+        logic [23:0] previous;
+        other = (bank + 8) % 16;
+        write_table_word(256 * bank, 64'h1, 1'b0);
+
+        // Queue one packet, a start beat and eight rounds of nine beats
+        flow = new_flow();
+        previous = '0;
+        for (int j = 0; j < 73; j++) begin
+            logic [127:0] data;
+            int place;
+            place = (j == 0) ? 8 : (j - 1) % 9;
+            for (int i = 0; i < 16; i++)
+                case (place)
+                    0:       data[8*i +: 8] = {4'(random.word()), 4'(other)};
+                    1:       data[8*i +: 8] = {4'(random.word()), 4'(bank)};
+                    7:       data[8*i +: 8] = {4'(j), 4'(bank)};
+                    8:       data[8*i +: 8] = {4'(j), 4'(bank + 7)};
+                    default: data[8*i +: 8] = {4'(j), 4'(bank + place)};
+                endcase
+
+            // Draw B again until its lane 0 misses in row 0 of the bank
+            if (place == 1) begin
+                logic [17:0] address;
+                address = table_address(ngram_at(data, previous, 0), seeds);
+                while (address[17:6] != 12'(256 * bank) || address[5:0] == 6'd0) begin
+                    for (int i = 0; i < 16; i++)
+                        data[8*i +: 8] = {4'(random.word()), 4'(bank)};
+                    address = table_address(ngram_at(data, previous, 0), seeds);
+                end
+            end
+            u_ingress.push(j == 0, j == 72, 4'h0, (j == 0) ? flow : 24'(random.word()), data);
+            previous = data[127:104];
+            if (place == 8)
+                u_ingress.push_idle(16);
+        end
+        settle($sformatf("latency, head beat waiting outside bank %0d", bank));
+        note($sformatf("latency: head beat waiting outside bank %0d, 8 rounds settled", bank));
+        write_table_word(256 * bank, '1, 1'b0);
     endtask
 
     // Run a burst on every bank, each with a table write to its bank midway
@@ -247,6 +343,12 @@
         end
         for (int bank = 0; bank < 16; bank++)
             one_bank_burst(bank);
+        note("latency: a table write while heavy beats keep its bank busy, each bank in turn");
+        for (int bank = 0; bank < 16; bank++)
+            write_in_backlog(bank);
+        note("latency: head beat waiting in another bank, each bank in turn");
+        for (int bank = 0; bank < 16; bank++)
+            head_elsewhere_rounds(bank);
         check_counters("latency, one-bank bursts");
     endtask
 
