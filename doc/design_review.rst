@@ -169,10 +169,14 @@ plan, and rows P1 onwards are faults found during the work.
        candidates), and its step that asserts ``lrst_n`` again 0 to 12
        ``lclk`` edges after its release, in both clock phases. A
        one-sided zeroing that the reader empties within the first 30 ns
-       would still go unseen. The bench's synchronizers take exactly two
-       cycles, so the second step fails only when both the ``lrst_n`` term
-       of the write-pointer zeroing and the three-cycle flush are removed,
-       not when one of them is. A unit bench of the ingress and FIFO
+       would still go unseen. The second step fails only when both the
+       ``lrst_n`` term of the write-pointer zeroing and the three-cycle
+       flush are removed. Without the ``lrst_n`` term alone it fails only
+       with ``lclk`` at 3.2 ns or slower, 2.5 times its specified period,
+       and without the flush alone at no ``lclk`` period or ``pclk`` phase
+       tried, because the bench's synchronizers deliver the pointer, the
+       drop count and the acknowledge of one ``lclk`` edge on one ``pclk``
+       edge. A unit bench of the ingress and FIFO
        outside the repository (2,400 random reset sequences) saw no stale or
        skipped entry, and lost a start on the fourth edge 3 times, each
        with ``prst_n`` falling about 1 ns before ``lrst_n`` rises, where the
@@ -228,11 +232,10 @@ plan, and rows P1 onwards are faults found during the work.
      - An access starts on the rising edge of ``table_request``, which falls
        for at least one cycle between accesses.
      - Murphi message and pipeline models (rule
-       ``TABLE_REQUEST_TAKEN_ONCE``). The bench does not see it: a mutant
-       that takes a held request again survives every bench run, and an
-       RTL copy with that fault passes the one-bank bursts of
-       ``test=latency``, whose table write lands while the bank has
-       cycles to spare.
+       ``TABLE_REQUEST_TAKEN_ONCE``); bench ``test=latency``, its backlog
+       step, in which a table write must cost its busy bank one cycle. An
+       RTL copy that takes a held request again in bank 11 fails there with
+       a gap of 23 cycles over 19.
    * - P3
      - With the slot hold in place, ``STATUS`` read idle for one cycle after
        the last beat of a packet left the read stage, because the conflict

@@ -71,7 +71,7 @@ Figures are those of run `clean_r3` (the current RTL, one clean `make signoff` o
 | OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL and on the OCC cells of the routed netlist of `clean_r3` | `make occ`, `make occ-netlist` |
 | Resets | as `doc/interface.rst` states | met: 4 of 4 reset cases, and the bench's nine runs; missed in 3 cases by the RTL of release 1.0 | `make reset-cases`, `signoff` bench (RTL) |
 | Size | 100,000 cells planned by the limits | 84,317 cells, buffers and ties aside | `signoff` size |
-| Mutants | 85% of 30, 70% of 20 in control | pass, 29 of 30 and 19 of 20, two survivors | `signoff` mutants |
+| Mutants | 85% of 30, 70% of 20 in control | pass, 30 of 30 and 20 of 20, no survivor | `signoff` mutants |
 | Coverage | 90% of lines and branches | pass | `signoff` coverage |
 
 The block is one flat level, so its timing in `signoff` is already flat
@@ -245,14 +245,6 @@ Open items, each with its figure in `signoff/pending`:
   that tree has not been through the ECO stages and sign-off.
 - Hold slack at FF is +0.02 ps: the swap stage holds hold at zero, not
   above it, so the block keeps no hold margin for a chip's flat timing.
-- Two mutants survive the bench (`runs/bench_checks.rst`): a bit of bank
-  0's slot order stuck, which lets slots 6 and 7 be picked together, and
-  a table access repeated in its bank while the request is held, which
-  rewrites the same word and costs only bank cycles. The one-bank bursts
-  of `test=latency` fail on an RTL copy with the stuck bit in every bank
-  but do not reach the case in bank 0 alone, and their table write lands
-  while the bank has cycles to spare. The FIFO clock gate's test enable,
-  the third survivor before, is caught by the shift step of `test=modes`.
 - The cell count is almost twice the architecture's estimate of 50,000.
   The grant multiplexers of the crossbar are most of the difference.
 
