@@ -287,5 +287,6 @@ than the tail::
 
 A period of 3.2 ns is 2.5 times the specified ``lclk`` period, so no such
 step was added. Each half alone therefore stays unseen by the bench, and
-design review row D3 says so. Gate-level simulation and coverage were not
-run with the new steps.
+design review row D3 says so. The coverage check (``--only
+design,bench,coverage``) passes with the new steps, and gate-level
+simulation was not run with them.

@@ -263,7 +263,7 @@
         table_low_model = data[31:0];
 
         // Queue 20 heavy beats, then write the high half once all have arrived, so that the
-        // write lands after the first beats have left and the rest still wait in the bank
+        // write lands among beats that already wait in the bank
         flow = new_flow();
         for (int j = 0; j < 20; j++) begin
             logic [127:0] beat_data;
@@ -285,12 +285,11 @@
         check_burst_gaps(burst, bank, 12, "backlog with a table write");
     endtask
 
-    // Wait the head beat in another bank while the beats behind it queue in this bank. In each
-    // round the heavy beat A in the other bank is followed by a heavy beat B in this bank, five
-    // light beats elsewhere, a light beat in this bank that fills the window, and one more light
-    // beat, so that A takes the next slot each round and the oldest and youngest beats behind
-    // it wait in this bank together. Row 0 of the bank holds only bit 0, and B's lane 0 misses
-    // in row 0, so a lookup taken for the wrong slot or lane shows in a hit mask.
+    // Keep the head beat waiting in another bank while the oldest and youngest beats behind it
+    // wait in this bank. A round is a heavy beat A in the other bank, a heavy beat B here, five
+    // light beats elsewhere, a light beat here that fills the window and one more light beat,
+    // so A moves on one slot a round. Row 0 of the bank holds only bit 0 and B's lane 0 misses
+    // there, so a lookup taken for the wrong slot or lane shows in a hit mask.
     task automatic head_elsewhere_rounds(int bank);
         int other;
         logic [23:0] flow;
