@@ -11,21 +11,17 @@ ASAP7 and you place it four times on the capture-card ASIC, one instance per
 free for the VM cluster's SRAMs. :doc:`interface` defines what is seen at the
 ports and :doc:`plan` gives the implementation.
 
-Every layout figure below comes from run ``release_1_0``, the release
-layout of the frozen RTL, built by one ``make signoff`` from a clean
-checkout, unless it names another run. Its pins, chains and placement are
-those of ``route_r3``. That layout is not signed off. Setup, hold and
-clock slew meet inside the block, but one data pin is 1.1 ps over the slew
-limit at SS and the ``pclk`` insertion delay is 378.0 ps at SS against the
-specification's 350 ps. The run record Release run from a clean checkout
-lists the open items.
-
-The RTL has since taken three reset fixes (design review rows D1, D3 and
-P6), which change no port, no pipeline stage and no timing budget at the
-pins. Their first layout (run ``reset_r1``) is not closed, so the views
-that you receive are still those of ``release_1_0``. Software must follow
-the rule of the section Registers of :doc:`interface` on a table write that
-meets ``prst_n``.
+Every layout figure below comes from run ``release_1_1``, the layout of
+release 1.1, built by one ``make signoff`` from a clean checkout, unless it
+names another run. The sign-off command read ``SIGNOFF PASS`` on it in every
+mode and corner. The one target of the project's own checks that it misses
+is the ``pclk`` tree at SS, whose insertion delay is 431.3 ps against the
+specification's 350 ps and whose skew is 88.9 ps against 80 ps (see
+`Clocks`_). Its outline, pins and power grid are those of release 1.0, so
+your floorplan needs no change. :doc:`release_notes` lists what changed.
+Release 1.0 must not be used, because its RTL has three reset faults.
+Software must follow the rule of the section Registers of :doc:`interface`
+on a table write that meets ``prst_n``.
 
 Outline and abstract
 --------------------
@@ -86,7 +82,8 @@ that ends at its edge. On the notch's two sides the pins lie just inside the
 L, so they stay clear of the block's notch obstructions and touch the
 free region.
 
-The table was read from the routed database of run ``route_r3``. From and To
+The table was read from the routed database of run ``route_r3``, and the
+LEF of run ``release_1_1`` has the same pins. From and To
 are the centres of the first and last pin of each row along the edge, y on
 the edges that run north to south and x on the others, from the die's
 lower-left corner.
@@ -356,12 +353,13 @@ Clocks
 Each OCC adds a clock gate and a multiplexer between the pin and the
 register tree, and the insertion delay is counted from the pin through them
 to every flip-flop and SRAM clock pin. The table gives the plain arrivals
-(no derate, no uncertainty) of run ``release_1_0`` in the func mode. The capture
-mode gives the same figures. The mean arrival, from which the port budgets
-count, is measured by the sign-off timing midway between the early and late
-arrival under the 5% derates, over all registers except the SRAMs. The
-specification allows 80 ps of skew and 350 ps of insertion delay, which
-``pclk`` misses at SS.
+(no derate, no uncertainty) of run ``release_1_1`` in the func mode, from
+the project's clock check on its own extraction of the final database. The
+capture mode gives the same figures. The mean arrival, from which the port
+budgets count, is measured by the sign-off timing midway between the early
+and late arrival under the 5% derates, over all registers except the SRAMs.
+The specification allows 80 ps of skew and 350 ps of insertion delay, both
+of which ``pclk`` misses at SS.
 
 .. list-table::
    :header-rows: 1
@@ -374,43 +372,43 @@ specification allows 80 ps of skew and 350 ps of insertion delay, which
      - Mean arrival, ps
    * - ``lclk``
      - SS
-     - 241.2
-     - 278.0
-     - 36.9
-     - 260.5
+     - 239.4
+     - 282.3
+     - 42.9
+     - 258.1
    * - ``lclk``
      - TT
-     - 182.0
-     - 212.2
-     - 30.2
-     - 194.8
+     - 178.7
+     - 214.7
+     - 36.0
+     - 194.2
    * - ``lclk``
      - FF
-     - 150.7
-     - 178.5
-     - 27.8
-     - 160.5
+     - 147.0
+     - 178.9
+     - 31.9
+     - 160.4
    * - ``pclk``
      - SS
-     - 303.5
-     - 378.0
-     - 74.5
-     - 326.0
+     - 342.4
+     - 431.3
+     - 88.9
+     - 363.3
    * - ``pclk``
      - TT
-     - 229.1
-     - 298.4
-     - 69.4
-     - 249.6
+     - 261.4
+     - 336.6
+     - 75.2
+     - 279.3
    * - ``pclk``
      - FF
-     - 188.6
-     - 258.7
-     - 70.1
-     - 209.4
+     - 218.6
+     - 295.5
+     - 76.9
+     - 236.1
 
-The latest ``pclk`` sink at SS is a request-store flop behind a split leaf
-buffer, and at TT and FF the SRAM of bank 5.
+The latest ``pclk`` sink at SS is a request-store flip-flop of slot 1,
+below that slot's clock gate, a branch buffer and a leaf stage of 97.8 ps.
 
 Hand-off link
 ~~~~~~~~~~~~~
@@ -420,7 +418,7 @@ count from the moment the edge reaches the block's registers on average, not
 from the ``pclk`` pin. The VM cluster gets its full 300 ps for its side of
 the link only if the edge reaches its hand-off registers at that same
 moment, that is, later than at the block's ``pclk`` pin by the mean arrival
-of the table (326.0 ps at SS). Balance your tree to that point. Each
+of the table (363.3 ps at SS). Balance your tree to that point. Each
 picosecond by which the VM cluster's edge comes earlier is taken from its
 setup budget on ``ho_data`` and ``ho_valid`` and from the hold margin of
 ``ho_credit``, and each picosecond by which it comes later does the
@@ -429,7 +427,7 @@ for the MAC on the ingress, against the mean ``lclk`` arrival.
 
 The timing models show how much of the cycle the block itself uses at the
 pins. The figures below are relative to the ``pclk`` edge at the block's pin,
-read by ``make model-ports`` from the models of run ``release_1_0``, one
+read by ``make model-ports`` from the models of run ``release_1_1``, one
 corner to a session, with 5.76 fF set on each output. OpenSTA adds the
 model's own output pin capacitance (up to 9.4 fF on ``ho_valid``) to that
 load, as your timing tool will.
@@ -442,22 +440,26 @@ load, as your timing tool will.
      - ``ho_credit`` setup, ps
      - ``ho_credit`` hold, ps
    * - SS
-     - 389.4 to 476.9
-     - -140.6
-     - 180.8
+     - 452.0 to 607.5
+     - -231.5
+     - 279.9
    * - TT
-     - 291.1 to 353.2
-     - -117.1
-     - 145.2
+     - 344.1 to 452.8
+     - -197.2
+     - 234.5
    * - FF
-     - 237.0 to 285.6
-     - -105.1
-     - 127.7
+     - 285.7 to 367.9
+     - -181.4
+     - 212.3
 
-At SS the outputs settle 151 ps after the mean arrival, well before the
-budget runs out, and ``ho_credit`` may change from 180.8 ps after the pin's
-edge and must be settled 140.6 ps after the next one. Rely on the 300 ps
-budgets, because the models' margin will change with the final layout.
+At SS the outputs settle 244 ps after the mean arrival, within the 300 ps
+budget, and ``ho_credit`` may change from 279.9 ps after the pin's edge and
+must be settled 231.5 ps after the next one. The outputs switch 63 to 131
+ps later than in the models of release 1.0. Part of that is the
+later tree (mean arrival 363.3 ps against 326.0 ps at SS) and part is
+the change to the models' func constraints that the release notes give;
+how the two shares split was not measured. Rely on the 300 ps budgets, not
+on the models' margin.
 
 Test
 ----
@@ -494,7 +496,7 @@ functional clock (at least 6.40 ns for ``lclk`` and 4.27 ns for ``pclk``) and
 captures one period later. The other domain holds.
 
 The two-pulse simulation of each OCC passes on the RTL (``make occ``) and
-on the OCC cells cut from the routed netlist of run ``release_1_0``, where
+on the OCC cells cut from the routed netlist of run ``release_1_1``, where
 the OCC gates are ICGx4 cells (``make occ-netlist``). Both give exactly 2
 pulses in every capture of the selected OCC and none in the other, for both
 values of ``test_capture_sel``.
@@ -503,8 +505,10 @@ All flip-flops are on eight chains from ``scan_in[n]`` to ``scan_out[n]``,
 except the five flip-flops inside each OCC. ``scan_out`` is driven low in
 functional operation. Position 0 of a chain is next to its
 ``scan_in``. Each scan flip-flop inverts, so a chain of odd length gives its
-data back inverted. The lengths are those of run ``route_r3``, where the scan
-shift simulation passed on all eight chains.
+data back inverted. The lengths are those of run ``release_1_1``, where the
+scan shift simulation passed on all eight chains. Chains 2 to 7 are each
+one flip-flop longer than in release 1.0, so their polarity is the
+opposite of that release's.
 
 .. list-table::
    :header-rows: 1
@@ -525,41 +529,42 @@ shift simulation passed on all eight chains.
      - 0
      - inverted
    * - 2
-     - 1343
+     - 1344
      - ``rclk``, then ``pclk``
-     - 1, after position 87
-     - inverted
+     - 1, after position 89
+     - true
    * - 3
-     - 1342
-     - ``pclk``
-     - 0
-     - true
-   * - 4
-     - 1342
-     - ``pclk``
-     - 0
-     - true
-   * - 5
      - 1343
      - ``pclk``
      - 0
      - inverted
+   * - 4
+     - 1343
+     - ``pclk``
+     - 0
+     - inverted
+   * - 5
+     - 1344
+     - ``pclk``
+     - 0
+     - true
    * - 6
-     - 1342
+     - 1343
      - ``pclk``
      - 0
-     - true
+     - inverted
    * - 7
-     - 1342
+     - 1343
      - ``pclk``
      - 0
-     - true
+     - inverted
 
-A load therefore takes 1390 ``tclk`` cycles. Chain 2 starts with the 88
-``rclk`` flip-flops of the register bridge and enters the ``pclk`` tree
-through ``scan_lockup_2``. The order of the chains is written by the flow
+A load therefore takes 1390 ``tclk`` cycles. Chain 2 starts with the 90
+``rclk`` flip-flops of the register bridge and its reset synchronizer and
+enters the ``pclk`` tree through ``scan_lockup_2``. The order of the chains is written by the flow
 to ``scan_chains.txt`` beside the routed database (chain, position,
-instance, cell), and ``make views`` does not copy it.
+instance, cell), and ``make views`` copies it to
+``pollock_pfe_scan_chains.txt``.
 
 Resets
 ------
@@ -626,10 +631,10 @@ The pins stop 1.071 um short of the die edges and M9 is the top metal of the
 block, so your grid reaches them from above, through V9 from straps on Pad.
 The abstract leaves Pad free over the whole block for that.
 
-The static IR drop of run ``release_1_0`` is 1.51% on ``VDD`` and 1.71% on
+The static IR drop of run ``release_1_1`` is 1.51% on ``VDD`` and 1.71% on
 ``VSS``, against the specification's 3% per rail. It was solved with ideal
 supplies at the M9 pins, at 0.7 V, with the power of the workload run at TT
-(112.3 mW), and the worst point is at the SRAM of bank 11 in the southeast
+(113.2 mW), and the worst point is at the SRAM of bank 11 in the southeast
 corner. Drops add through the hierarchy, so the 3% is shared between the
 block and your grid. The block takes half of it on ``VDD`` and 57% on
 ``VSS``, which leaves your grid, from the bumps to the block's M9 pins, at
@@ -656,12 +661,11 @@ modes are given only by their SDC files. The models already carry the func
 derates (5% on cells and nets, 10% on the SRAMs), so derating them again
 counts the variation twice.
 
-In the func SDC of the hand-off the port budgets refer to a flip-flop inside
-each OCC, because the registers behind the OCC gates look unclocked in the
-session that writes it. That flip-flop receives the edge about 25 ps after
-the ``pclk`` mean and 49 ps after the ``lclk`` mean at SS. Take the mean
-arrivals of the table under `Clocks`_ when you budget the links. The capture
-SDC refers to registers of the trees.
+The func SDC of the hand-off sets a rising case value on the enable of each
+OCC gate. ``test_mode`` holds those enables at 1, which in OpenSTA would
+disable the gate's clock arc and leave the registers behind it unclocked,
+so the port budgets count from the trees' registers as in sign-off. Keep
+the two case values if you read that file into another timer.
 
 Hand-off files
 --------------
@@ -670,7 +674,7 @@ Hand-off files
 ``build/flow/results/asap7/pollock_pfe/base/6_final.odb`` and its GDS into
 ``build/views/`` (``VIEWS_OUT`` moves them), one OpenROAD session at a time
 on 2 threads, and then reads the abstract and the models back. From an empty
-folder it took 13 minutes on the layout of run ``route_r1``. The session logs
+folder it took about 10 minutes on the layout of run ``release_1_1``. The session logs
 are in ``build/views/logs/``.
 
 .. list-table::
@@ -697,6 +701,8 @@ are in ``build/views/logs/``.
        ``pollock_pfe_capture.sdc``
      - constraints of each mode as the timer read them, with the clock-gating
        checks of the OCC cells
+   * - ``pollock_pfe_scan_chains.txt``
+     - order of the eight scan chains (chain, position, instance, cell)
 
 The run record Hand-off views gives the checks that the views pass and what
 was not checked.

@@ -662,3 +662,29 @@ less skew at every corner, so it is the tree that the flow takes
 over the target. Both roots sit at the end of 83 to 85 ps of unbuffered
 trunk from the OCC multiplexer, and the builder still puts a delay buffer
 on the trunk of the gated copies.
+
+Through the whole chain (run ``clean_r6``)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``cts12`` tree went through one clean ``make signoff`` of commit
+``e41bb8d`` (``runs/release_1_1.rst``). The clock-pin ECO moved the latest
+routed sink, 35.8 um from its copy's branch buffer and 63.9 ps of slew at
+TT, to a nearer leaf, which took 14.4 ps off the tree's latest arrival. The
+clock check on the final database read::
+
+   mode     corner clock  sinks      min      max     skew   insert
+   func     SS     pclk    7993    335.3    383.4     48.1    383.4
+   func     TT     pclk    7993    256.9    298.0     41.2    298.0
+   func     FF     pclk    7993    216.4    255.1     38.7    255.1
+
+against 342.4 to 431.3 ps (88.9 ps), 75.2 ps and 76.9 ps of skew for the
+tree of ``clean_r3``, and 340.7 to 405.0 ps for ``cts11`` after its ECO
+stages. Setup, hold, slew and every other check passed, but ``record``
+failed on the count of clock-gating endpoints (23,350 against 23,110),
+which the gate copies raise and ``runs/signoff.csv`` held exactly. So
+release 1.1 was cut from the flow of ``clean_r3`` (run ``release_1_1``),
+and ``cts12`` stays the head's tree, recorded but not yet signed off from a
+clean checkout. The latest path still spends 85.0 ps on the unbuffered
+trunk from the OCC multiplexer to the root and 32.8 ps on a builder delay
+buffer ahead of the gate copies, which is where the next 33.4 ps of
+insertion must come from.

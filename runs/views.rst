@@ -1,6 +1,18 @@
 Hand-off views
 ==============
 
+The views of release 1.1 were written by the ``views`` step of run
+``release_1_1`` (``runs/release_1_1.rst``), in about 10 minutes from 11:22
+UTC, and its read-back checks passed::
+
+   check_views: netlist has 334 ports
+   check_views: abstract 304344 x 210060 dbu, 334 pins, 30 obstructions
+   check_views: lef views pass
+   check_views: liberty views pass
+
+Its LEF equals that of run ``clean_r3`` byte for byte. The sections below
+describe the views of run ``release_1_0``, which release 1.1 supersedes.
+
 The hand-off views of run ``release_1_0`` were written by the ``views``
 step of its ``make signoff``, from its routed database
 ``build/flow/results/asap7/pollock_pfe/base/6_final.odb`` and its

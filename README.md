@@ -10,36 +10,39 @@ is hardened flat in ASAP7 with OpenROAD-flow-scripts, on an L-shaped outline
 whose northeast notch holds the VM cluster's SRAMs, and is placed four times
 on the chip.
 
-![Routed pollock_pfe of run clean_r3 (the same layout as reset_r2b), cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
+![Routed pollock_pfe of run release_1_1 (the same layout as clean_r3), cell density: 16 table banks along the north and east edges, the queue pair at the notch corner](runs/final.png)
 
-The layout of the current RTL reads `SIGNOFF PASS` from one clean `make
-signoff`: run `clean_r3` (`runs/clean_r3.rst`), a fresh clone of commit
-`0ee9118` with an empty `build/` and an empty `HOME`, on 8 threads, passed
-28 checks in every mode and corner (`lock` does not apply outside the
-project's folder, where `signoff lock` passes). The project's own checks
-pass except the `pclk` tree's insertion delay and skew at SS (431.3 ps
-against 350 ps and 88.9 ps against 80 ps), which stand in
-`signoff/pending`. Every figure of that run equals those of run `reset_r2b`
-(`runs/reset_r2.rst`), which had reached the same layout in two passes.
-The commits after `0ee9118` change records and documents only, apart from
-a clock tree change (variant `cts10`, `runs/clock_trees.rst`) that was
-taken out again after its run `clean_r4` stopped, and the new file
-`flow/cts_branches.tcl`, which no stage reads; every file that the flow
-reads equals that of `0ee9118`.
+Release 1.1 is the release of the current RTL. Its run
+`release_1_1` (`runs/release_1_1.rst`) is one `make signoff` in a fresh
+clone of commit `1047227`, with an empty `build/` and an empty `HOME`, on 8
+threads: `SIGNOFF PASS` with 28 checks passed in every mode and corner
+(`lock` does not apply outside the project's folder, where `signoff lock`
+passes), and `signoff run --release` on the same build read
+`SIGNOFF PASS`. The project's own checks pass except the `pclk` tree
+at SS (insertion 431.3 ps against 350 ps and skew 88.9 ps against 80 ps),
+which stands in `signoff/pending`, so the block is **not signed off**:
+that target has missed in every tree design so far, and the release goes
+on from this layout with the miss listed. The git tag `release-1.1` marks
+commit `1047227`. The release notes for the chip team are in
+`doc/release_notes.rst`.
 
-Release 1.0 is unchanged and still **not signed off**. Its layout is run
-`release_1_0`, one `make signoff` from a clean checkout at commit
-`5d913f2` (`runs/release.rst`), built from the RTL frozen at commit
-`bb541be`, which read `SIGNOFF OPEN` with 27 checks passed: one data pin was
-1.1 ps over the 0.32 ns slew limit at SS, which the slew ECO cleared on a
-copy of its database (run `eco_rel`, `runs/eco.rst`). Commit `d999384` then
-fixed three reset faults that the bench found (a table write met by
-`prst_n`, a start after overlapping resets, and a register access raised
-as `prst_n` falls; design review rows D1, D3 and P6), without a change to
-the pipeline, the ports or the outline, and the bench runs those cases in
-every sign-off run. The first `make signoff` of the fixed RTL (run
-`reset_r1`, `runs/reset_r1.rst`) left router markers in a slot between the
-candidate queue's SRAM and the notch, which global route now blocks.
+The head of the branch carries a better `pclk` tree, in which each slot
+clock gate is cloned beside its flops (variant `cts12`,
+`runs/clock_trees.rst`), and a 2 ps hold margin in the swap stage. Its
+clean `make signoff` (run `clean_r6`, commit `e41bb8d`, beside the release
+run) passed every check but `record`, because the 120 gate copies add 240
+clock-gating endpoints to a count that must repeat exactly. It read `pclk`
+at SS from 335.3 to 383.4 ps (skew 48.1 ps) and hold +2.12 ps at FF.
+`runs/signoff.csv` now holds that run's figures, and one more clean `make
+signoff` of the head is what would sign that layout off; it has not been
+made.
+
+Release 1.0 (tag `release-1.0`, run `release_1_0`, `runs/release.rst`) is
+superseded and must not be used. It read `SIGNOFF OPEN`, and its RTL has
+three reset faults that the bench found (a table write met by `prst_n`, a
+start after overlapping resets, and a register access raised as `prst_n`
+falls; design review rows D1, D3 and P6), which commit `d999384` fixed
+without a change to the pipeline, the ports or the outline.
 
 The hand-off views (GDS, LEF with the notch and Pad left free, netlists,
 Liberty and SPEF for SS, TT and FF, the SDC of each mode and the scan chain
@@ -48,18 +51,18 @@ integration notes for the chip team are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are those of run `clean_r3` (the current RTL, one clean `make signoff` of commit `0ee9118`, `runs/clean_r3.rst`) unless the row says otherwise; those of release 1.0 are in `runs/release.rst`.
+Figures are those of run `release_1_1` (release 1.1, one clean `make signoff` of commit `1047227`, `runs/release_1_1.rst`), which equal those of run `clean_r3`, unless the row says otherwise. Where the head's flow differs, its run `clean_r6` is given in brackets; those of release 1.0 are in `runs/release.rst`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
 | Throughput on random payload | at most 1.5 `pclk` cycles per beat | 1.500 | `signoff` bench |
 | Beats lost on random payload | 0 | 0 | `signoff` bench |
 | Line rate at every reorder depth | 1.5 cycles per beat, no loss, depths 2 to 8 | 1.500 and 0 lost at depths 2, 4 and 8 (6,583 beats each) | `make depth` (RTL) |
-| Setup at SS, every mode | slack of 0 or more | met: +5.7 ps in func and capture, +180.8 ps in shift | `signoff` slack |
-| Hold at SS and FF, every mode | slack of 0 or more | met: +0.02 ps at FF in every mode (-5.7 ps before the swap stage); +19.7 ps at SS | `signoff` slack |
+| Setup at SS, every mode | slack of 0 or more | met: +5.7 ps in func and capture, +180.8 ps in shift [+4.3 ps, +171.6 ps] | `signoff` slack |
+| Hold at SS and FF, every mode | slack of 0 or more | met: +0.02 ps at FF in every mode (-5.7 ps before the swap stage); +19.7 ps at SS [+2.12 ps at FF] | `signoff` slack |
 | Latency from FIFO read to the port | at most 18 `pclk` cycles | 11 cycles | `make latency` (RTL) |
-| Skew within `lclk` and `pclk` | 80 ps | missed: `pclk` 88.9 ps at SS; met at TT (75.2 ps) and FF (76.9 ps); `lclk` 42.9 ps at SS; release 1.0 met it (74.5 ps) | `make own-checks` |
-| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 431.3 ps at SS (378.0 ps in release 1.0); met at TT (336.6 ps) and FF (295.5 ps); `lclk` 282.3 ps at SS | `make own-checks` |
+| Skew within `lclk` and `pclk` | 80 ps | missed: `pclk` 88.9 ps at SS; met at TT (75.2 ps) and FF (76.9 ps); `lclk` 42.9 ps at SS [met: `pclk` 48.1, 41.2 and 38.7 ps] | `make own-checks` |
+| Insertion delay, pin through OCC | 350 ps | missed: `pclk` 431.3 ps at SS (378.0 ps in release 1.0); met at TT (336.6 ps) and FF (295.5 ps); `lclk` 282.3 ps at SS [missed: `pclk` 383.4 ps at SS] | `make own-checks` |
 | Clock-pin slew at TT | 60 ps | met: 58.239 ps on the worst of 10,850 pins, after the clock-pin ECO moved the one pin over (77.9 ps) | `signoff` clocks |
 | Data slew | 0.32 ns | met: 318.7 ps at FF, 313.9 ps at SS, after the slew ECO split the one net over (12 pins, up to 0.33 ns) | `signoff` electrical |
 | Routing | no overflow, no violation | 0 overflow; no marker after detailed routing | `signoff` routing |
@@ -68,10 +71,10 @@ Figures are those of run `clean_r3` (the current RTL, one clean `make signoff` o
 | Starting utilization over the L | 48% | 48.1% | `scripts/check_floorplan.py` |
 | SLVT share of cells | at most 32% | 13.5% of logic cells (12.4% of all standard cells) | `scripts/check_cells.py` |
 | Scan shift through every chain | every chain shifts its length | 8 of 8 chains pass | `make own-checks` |
-| OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL and on the OCC cells of the routed netlist of `clean_r3` | `make occ`, `make occ-netlist` |
+| OCC pulses per capture | exactly 2 | 2 in every capture, both OCCs, on the RTL and on the OCC cells of the routed netlist of `release_1_1` | `make occ`, `make occ-netlist` |
 | Resets | as `doc/interface.rst` states | met: 4 of 4 reset cases, and the bench's nine runs; missed in 3 cases by the RTL of release 1.0 | `make reset-cases`, `signoff` bench (RTL) |
 | Size | 100,000 cells planned by the limits | 84,317 cells, buffers and ties aside | `signoff` size |
-| Mutants | 85% of 30, 70% of 20 in control | pass, 30 of 30 and 20 of 20, no survivor | `signoff` mutants |
+| Mutants | 85% of 30, 70% of 20 in control | pass, 29 of 30 and 19 of 20, two survivors; 30 of 30 and 20 of 20 with the bench at the head (`runs/bench_checks.rst`) | `signoff` mutants |
 | Coverage | 90% of lines and branches | pass | `signoff` coverage |
 
 The block is one flat level, so its timing in `signoff` is already flat
@@ -137,6 +140,7 @@ one of commit `dc6d94b`, with the longer reset steps in the bench, took
 | `make signoff` | the whole chain: layout to GDS, hand-off views, the project's own checks, then `signoff run` |
 | `make own-checks` | scan shift, four-state reset check, OCC pulses, latency, clock skew and insertion, SLVT share and utilization on the final layout |
 | `make views` | GDS, LEF, netlist, Liberty and SPEF per corner, SDC per mode into `build/views` |
+| `make model-ports` | the hand-off link's clock-to-output, setup and hold read from the views' timing models, one corner to a session |
 | `make -f flow/flow.mk flow-final-image` | the layout picture of the final design (`runs/final.png`) |
 | `make -f flow/flow.mk flow-cts flow-grt flow-route flow-route-fix flow-eco-swap flow-finish` | each layout stage in turn, a database saved after each |
 
@@ -158,14 +162,14 @@ one of commit `dc6d94b`, with the longer reset steps in the bench, took
 
 ## Sign-off and open items
 
-`make signoff` runs the whole chain on 8 threads. On the current RTL
-(run `clean_r3`) it took 3 h 10 min 30 s, with 40 minutes of detailed
-routing, 21 for the clock-pin ECO and 19 for the slew ECO. From a clean checkout of release 1.0 (run
-`release_1_0`) it took 3 h 18 min: 14 minutes to placement, 10 for
-the clock trees, 27 for global routing with its repair margins, 68 for
-detailed routing, 18 for the route fix, 6 for the threshold-voltage swaps
-and 6 for fill and GDS, then 9 for the hand-off views, 12 for the
-project's own checks and 26 for `signoff run`. The project's own
+`make signoff` runs the whole chain on 8 threads. Run `release_1_1` took
+3 h 42 min 40 s and run `clean_r6` 3 h 27 min 33 s, side by side on the
+machine's 15 cores: 12 to 14 minutes to placement, 14 to 16 for the clock
+trees, 37 to 39 for global routing with its repair margins, 41 to 42 for
+detailed routing, 7 for the threshold-voltage swaps, 22 to 23 for the
+clock-pin ECO, 7 to 22 for the slew ECO and 6 for fill and GDS, then about
+25 for the hand-off views and the project's own checks and 33 for `signoff
+run`. Alone, run `clean_r3` took 3 h 10 min 30 s. The project's own
 checks (`make own-checks`) cover the targets that `signoff` does not
 measure. Each exits 1 on a missed target, and a miss passes only while
 `signoff/pending` lists its key (`scan_shift`, `reset_xcheck`,
@@ -176,14 +180,18 @@ The flow's stages after placement are these:
 
 - Clock trees (`runs/clock_trees.rst`, design in the specification's Clock
   trees section): the OCC cells stand beside their clock pins and each OCC
-  gate takes its pin's net directly, every clock gate is ICGx4 SLVT, the
-  tree is built with sink clusters of up to 40 flops within 70 um, the
-  register tree's fanout-one root buffer is bypassed, leaves wider than
-  24 um are split and halves still wider than 48 um split again, each SRAM
-  clock pin gets a BUFx16f halfway between its nearest leaf buffer and the
-  pin, the OCC's own flops are brought to the tree's mean, the
-  constraints are read again so that the port budgets follow the tree, and
-  setup and hold are repaired at the slow and fast corners.
+  gate takes its pin's net directly, every clock gate is ICGx4 SLVT, each
+  request-store slot clock gate is cloned beside its flops until no copy
+  drives more than 40 (`PFE_GATE_SINKS`), the tree is built with sink
+  clusters of up to 40 flops within 70 um, the register tree's fanout-one
+  root buffer is bypassed, leaves wider than 24 um are split and halves
+  still wider than 48 um split again, each SRAM clock pin gets a BUFx16f
+  halfway between its nearest leaf buffer and the pin, the constraints are
+  read again so that the port budgets follow the tree, wide nets above the
+  leaves of late branches are split and delay buffers on the latest path
+  are taken out (`flow/cts_branches.tcl`), the OCC's own flops are brought
+  to the tree's mean, and setup and hold are repaired at the slow and fast
+  corners.
 - Global route: the scan ports get their port buffers, the slot between
   the candidate queue's corner SRAM and the notch is blocked on the SRAM's
   blocked layers (`runs/reset_r1.rst`), then routing and
@@ -201,8 +209,9 @@ The flow's stages after placement are these:
   behind a hold miss are slowed, drivers of a slew miss are sped up, and
   on each clock net with a pin over 60 ps at TT, read in a session that
   loads the typical libraries, the tree's dummy loads step to the flavour
-  with the least input capacitance. A swap stays only while setup and hold
-  hold.
+  with the least input capacitance. Hold is raised to a margin of 2 ps at
+  both corners where a swap reaches it. A swap stays only while setup and
+  hold hold.
 - Clock-pin ECO (`flow-eco-clock`, `runs/reset_r2.rst`): each clock pin
   still over 60 ps at TT moves to the nearest leaf buffer on its own leaf
   buffer's input net, a buffer of the same level under the same clock gate,
@@ -214,7 +223,10 @@ The flow's stages after placement are these:
   nets.
 - The clock-pin and slew ECOs each write a verdict, and their database is
   taken on only when setup and hold stay at zero or above (or no lower than
-  before), and slew and routing violations are no more than before.
+  before), and slew and routing violations are no more than before. Where
+  the router of an ECO stops on a pin without access points (DRT-1231),
+  the stage lists the pin's net and runs again from its input with that
+  net routed too (`runs/eco.rst`, run `eco_access`).
 - Fill and GDS.
 
 The routed-database ECO (`make -f flow/flow.mk flow-eco`, `flow/eco.tcl`,
@@ -229,41 +241,57 @@ is the route fix stage above.
 
 Open items, each with its figure in `signoff/pending`:
 
-- The `pclk` tree of the current layout misses both clock targets at SS
-  (key `clock_tree`): insertion 431.3 ps against 350 ps and skew 88.9 ps
-  against 80 ps (run `clean_r3`). The latest sink is a request-store
-  flip-flop of slot 1 whose gated subtree spends 46.5 ps on its branch and
-  97.8 ps on one leaf stage. Release 1.0 missed insertion only (378.0 ps,
-  skew 74.5 ps). Tree designs `cts4` to `cts11` (`runs/clock_trees.rst`)
-  each missed insertion. `cts10` split the wide nets above the leaves and
-  brought the latest routed sink to 406.7 ps, but made the earliest 19.1 ps
-  earlier too (skew 83.4 ps), and its run `clean_r4` stopped in the
-  clock-pin ECO on a router error (DRT-1231), so it was taken out. `cts11`
-  keeps the split to the late branches and, routed, read 340.7 to 405.0 ps
-  (skew 64.2 ps, within the target) before the ECO stages; its procedures
-  are in `flow/cts_branches.tcl`, which the flow does not read yet, because
-  that tree has not been through the ECO stages and sign-off.
-- Hold slack at FF is +0.02 ps: the swap stage holds hold at zero, not
-  above it, so the block keeps no hold margin for a chip's flat timing.
+- The `pclk` tree misses its targets at SS (key `clock_tree`). In the
+  release layout insertion is 431.3 ps against 350 ps and skew 88.9 ps
+  against 80 ps; its latest sink is a request-store flip-flop of slot 1
+  whose gated subtree spends 46.5 ps on its branch and 97.8 ps on one leaf
+  stage. The head's tree (`cts12`, run `clean_r6`) meets skew (48.1 ps)
+  and reads 383.4 ps of insertion, where the latest path spends 85 ps on
+  unbuffered trunk from the OCC multiplexer to the tree's root and
+  32.8 ps on a builder delay buffer. Tree designs `cts4` to `cts13`
+  (`runs/clock_trees.rst`) each missed insertion; release 1.0 read 378.0
+  ps on the RTL before the reset fixes.
+- The head's flow is not signed off from a clean checkout: its run
+  `clean_r6` failed `record` alone, which `runs/signoff.csv` now answers,
+  and no clean run of the head has followed.
+- Hold at FF is +0.02 ps in the release layout, which keeps no margin for
+  a chip's flat timing ('signoff help closing' notes 4 to 6 ps worse hold
+  flat). The head's swap stage keeps 2 ps where a swap reaches it (+2.12 ps
+  in `clean_r6`).
+- The bench of release 1.1 leaves two mutants alive (29 of 30, 19 of 20),
+  which the bench at the head catches (`runs/bench_checks.rst`). The last
+  step of `test=sweep` fails only when both halves of the beat FIFO's D3
+  fix are removed: without the `lrst_n` term alone it fails only with
+  `lclk` at 3.2 ns or slower, 2.5 times its period, and without the flush
+  tail alone in none of 90 runs, because the simulated synchronizers take
+  exactly two cycles.
+- Design review row P3 (a one-cycle idle `STATUS`) has no test.
 - The cell count is almost twice the architecture's estimate of 50,000.
   The grant multiplexers of the crossbar are most of the difference.
 
-## Release 1.0
+## Releases
+
+| Release | Tag | Run | Verdict | Status |
+|---|---|---|---|---|
+| 1.1 | `release-1.1` on commit `1047227` | `release_1_1` (`runs/release_1_1.rst`) | `SIGNOFF PASS`; `--release`: `SIGNOFF PASS` | current |
+| 1.0 | `release-1.0` on commit `5c2b07a`, built from `5d913f2` | `release_1_0` (`runs/release.rst`) | `SIGNOFF OPEN` | superseded, must not be used |
+
+Release 1.1 takes its hand-off views, its layout picture, its timing
+models' port figures (`make model-ports`), its OCC netlist test (`make
+occ-netlist`) and every figure of `doc/integration.rst` from run
+`release_1_1`. `doc/release_notes.rst` lists what changed from release 1.0.
+The tag marks the commit of the run itself. The commits after it add the
+head's clock tree and hold margin (commit `e41bb8d`), the records of both
+runs, the release notes, the bench's newer checks and `runs/signoff.csv`
+with the figures of run `clean_r6`, so `make signoff` at the head builds
+the `cts12` layout, not the release.
 
 Release 1.0 rests on commit `5d913f2` and run `release_1_0`, one `make
-signoff` from a clean checkout (`runs/release.rst`). The git tag
-`release-1.0` marks commit `5c2b07a`, which recorded it. The clone began at
-commit `97a1d73` and was moved to `5d913f2` after its GDS was written and
-before its own checks, and no file that a layout or view stage reads
-differs between the two. Its verdict is `SIGNOFF OPEN`, so the block is not
-signed off, and the hand-off views are those of that run. Its one open
-sign-off item, the data-slew pin, is closed in run `eco_rel` by the slew
-ECO, which joined `make signoff` after the release. The missed target of
-the project's own checks stands in both runs. `signoff run --release` was
-not run, because the block has open items.
-
-No release has been cut from run `clean_r3`, whose sign-off passed on the
-current RTL. Its hand-off views were written by that run's `make views`;
-their `pclk` outputs come 63 to 131 ps later at SS than those of release
-1.0 (`make model-ports`, `runs/clean_r3.rst`), and the integration notes
-still give the release's figures.
+signoff` from a clean checkout. The clone began at commit `97a1d73` and
+was moved to `5d913f2` after its GDS was written and before its own
+checks, and no file that a layout or view stage reads differs between the
+two. It read `SIGNOFF OPEN`: one data pin was 1.1 ps over the 0.32 ns slew
+limit at SS, which the slew ECO, added to `make signoff` after that
+release, cleared on a copy of its database (run `eco_rel`,
+`runs/eco.rst`). Its RTL carries the three reset faults of design review
+rows D1, D3 and P6.
