@@ -42,10 +42,11 @@ and the git tag ``release-1.1`` marks its commit ``1047227``.
 Run release_1_1
 ---------------
 
-Every stage line, every sign-off figure and the layout picture equal those
-of ``clean_r3`` (``runs/clean_r3.rst``), byte for byte in the picture: the
-flow repeats at a fixed thread count, and the recovery from DRT-1231 was
-not needed. The stages took 14 min to placement, 14 for the clock trees,
+The stages' result lines (tree, global and detailed route, swaps and both
+ECOs), the 117 figures of the sign-off report but the mutant share, and
+the layout picture, byte for byte, equal those of ``clean_r3``
+(``runs/clean_r3.rst``): the flow repeats at a fixed thread count, and the
+recovery from DRT-1231 was not needed. The stages took 14 min to placement, 14 for the clock trees,
 39 for global route, 41 for detailed route, 7 for the swaps, 23 for the
 clock-pin ECO, 22 for the slew ECO and 6 for fill and GDS, then views, own
 checks and ``signoff run`` (33 min). The clock-pin ECO moved
