@@ -176,7 +176,8 @@ When the beat FIFO is full, the arriving beat is lost. The ingress then
 discards every beat up to the next start of packet, and counts both the lost
 beat and the discarded ones in ``BEATS_DROPPED``. The next start of packet
 that is written carries a loss mark, and the packet that was open at the
-core is closed with a loss candidate.
+core is closed with a loss candidate. A packet whose start beat is lost
+gives no candidate, so only ``BEATS_DROPPED`` shows its loss.
 
 Beats that arrive out of protocol are handled as follows:
 
@@ -240,17 +241,22 @@ Hand-off link
 -------------
 
 Every word is sent with ``ho_valid`` high for one ``pclk`` cycle, and
-``ho_data`` keeps the last word sent while ``ho_valid`` is low. The block
-counts the words that it has sent and that the receiver has not credited
-yet. It sends in a cycle only while that count is below ``HANDOFF_CREDITS``,
-and it sends whenever it holds a candidate and the count allows, so exactly
-``HANDOFF_CREDITS`` words leave while credits are withheld.
-A cycle with ``ho_credit`` high returns one credit. A credit returned in the
-same cycle as a send is counted in that cycle, so the count is unchanged. A
-credit that would take the count below zero is ignored. ``prst_n`` clears
-the count, and the receiver must be reset with ``prst_n``, so that its
-staging buffer is empty when the count is zero. Credits are ignored while
-``prst_n`` is asserted and for the reset synchronizer's delay after.
+``ho_data`` keeps the last word sent while ``ho_valid`` is low, except while
+``prst_n`` acts. The block counts the words that it has sent and that the
+receiver has not credited yet. It sends in a cycle only while that count is
+below ``HANDOFF_CREDITS``, and it sends whenever it holds a candidate and
+the count allows, so exactly ``HANDOFF_CREDITS`` words leave while credits
+are withheld. A cycle with ``ho_credit`` high returns one credit. A word
+that waits for a credit is launched on the fourth ``pclk`` edge after the
+edge that samples ``ho_credit`` high, or on the third when the word entered
+the queue on the edge after that sample. A credit returned in the same cycle
+as a send is counted in that cycle, so the count is unchanged. A credit that
+would take the count below zero is ignored. ``prst_n`` clears the count, and
+the receiver must be reset with ``prst_n``, so that its staging buffer is
+empty when the count is zero. After ``prst_n`` falls, a word can still be
+launched on the first three ``pclk`` edges, and the receiver's reset must
+discard it. Credits are ignored while ``prst_n`` is asserted and for the
+reset synchronizer's delay after.
 
 When the queue holds 512 candidates, retirement stops, then lookup issue,
 then the FIFO fills and beats are lost at the ingress as above.
@@ -329,7 +335,9 @@ while ``reg_ack`` is high.
      - ``HASH_SEED[k]``
      - RW
      - 0
-     - seed of address bit ``k``, k = 0 to 17 (0x0020 to 0x0064)
+     - seed of address bit ``k``, k = 0 to 17 (0x0020 to 0x0064); each
+       beat is hashed with the seeds as they stand in one cycle, so change
+       them only while the block is disabled and idle
    * - 0x0080
      - ``BEATS``
      - counter
@@ -390,10 +398,11 @@ Enable
 packet whose start is seen with ``ENABLE`` at 1 is accepted and processed to
 its end, even if ``ENABLE`` is cleared in the middle of it. A packet whose
 start is seen with ``ENABLE`` at 0 is read from the FIFO and discarded
-whole, and its beats are not counted in any counter. Enabling in the middle
-of a packet therefore takes effect at the next start, and the first
-candidate has the byte offset of a packet seen from its start. After
-``prst_n`` the block is disabled.
+whole, and its beats are not counted in any counter, except that
+``BEATS_DROPPED`` counts those lost at the FIFO and those discarded after
+such a loss. Enabling in the middle of a packet takes effect at the next
+start, and the first candidate has the byte offset of a packet seen from its
+start. After ``prst_n`` the block is disabled.
 
 Table access
 ------------
@@ -514,8 +523,8 @@ The block sustains one beat every ``lclk`` cycle (one beat per 1.5 ``pclk``
 cycles, 100 Gb/s of payload) on random payload with no beat lost. Payload
 that repeats with a short period can put two distinct addresses on one bank
 in every beat, which is more than a bank serves at line rate. Such payload
-loses beats, and the loss is counted in ``BEATS_DROPPED`` and marked with a
-closing candidate.
+loses beats at the FIFO, which are counted and marked as described in
+`Ingress`_.
 
 Latency
 -------
