@@ -5,7 +5,7 @@ FLOW_HOME      ?= /opt/orfs/flow
 export FLOW_HOME
 SIGNOFF_CORES  ?= 8
 
-.PHONY: all ci ci-tests ci-flow bench test model-test occ occ-netlist latency xcheck checks model place clean signoff own-checks depth reset-cases
+.PHONY: all ci ci-tests ci-flow bench test model-test own-check-test occ occ-netlist latency xcheck checks model place clean signoff own-checks depth reset-cases
 
 all: flow-place
 
@@ -20,6 +20,10 @@ test:
 # Reference model tests
 model-test:
 	python3 -m pytest -q tests/model
+
+# Own-check wrapper on stand-in checks
+own-check-test:
+	python3 -m pytest -q tests/own_check
 
 # Two pulses per capture in each OCC
 occ:
@@ -65,7 +69,7 @@ ci:
 	echo "ci: checks exit $$tests, flow exit $$flow"; \
 	test $$tests -eq 0 && test $$flow -eq 0
 
-ci-tests: test model-test checks
+ci-tests: test model-test own-check-test checks
 
 ci-flow:
 	$(MAKE) -f flow/flow.mk ci-place
@@ -92,9 +96,10 @@ signoff:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
 
 # Targets that sign-off does not measure
-# A missed target passes only while signoff/pending lists its key.
+# A miss passes only while each failure line is an item of its key's row in
+# signoff/pending.
 FINAL_RESULTS = build/flow/results/asap7/pollock_pfe/base
-OWN_CHECK     = scripts/own_check.sh
+OWN_CHECK     = python3 scripts/own_check.py
 
 own-checks:
 	$(OWN_CHECK) scan_shift python3 tests/scan/run_scan.py --odb $(FINAL_RESULTS)/6_final.odb \

@@ -27,7 +27,7 @@ def find_openroad():
     for candidate in (shutil.which("openroad"), "/opt/orfs/tools/install/OpenROAD/bin/openroad"):
         if candidate and os.access(candidate, os.X_OK):
             return candidate
-    sys.exit("check_clock_tree: openroad not found, so the check cannot run")
+    cannot_run("check_clock_tree: openroad not found, so the check cannot run")
 
 
 def run_session(openroad, threads, env, log_path):

@@ -110,7 +110,7 @@ make ci
 ```
 
 It runs `signoff run signoff/pollock_pfe.toml --only lock,design,bench,mutants,coverage`,
-the reference model tests, the OCC simulation and the flow through global and
+the reference model tests, the own-check wrapper's tests, the OCC simulation and the flow through global and
 detailed placement. That last step fails on an unconstrained endpoint, a
 constraint that matches nothing, an illegal macro or an unconnected supply,
 runs `signoff run --early` on the placed database, and holds the placement
@@ -127,6 +127,7 @@ one of commit `dc6d94b`, with the longer reset steps in the bench, took
 | `make bench` | lock, design description and the nine bench runs |
 | `make test` | the same with mutants and coverage |
 | `make model-test` | tests of the reference model |
+| `make own-check-test` | the own-check wrapper judged on stand-in checks against a pending row |
 | `make occ` | two pulses per capture in each OCC |
 | `make occ-netlist` | the same two-pulse test on the OCC cells cut from the routed netlist |
 | `make latency` | latency from the FIFO read to the port, conflict-free |
@@ -171,10 +172,16 @@ clock-pin ECO, 7 to 22 for the slew ECO and 6 for fill and GDS, then about
 25 for the hand-off views and the project's own checks and 33 for `signoff
 run`. Alone, run `clean_r3` took 3 h 10 min 30 s. The project's own
 checks (`make own-checks`) cover the targets that `signoff` does not
-measure. Each exits 1 on a missed target, and a miss passes only while
-`signoff/pending` lists its key (`scan_shift`, `reset_xcheck`,
-`occ_pulses`, `latency`, `reset_cases`, `clock_tree`, `slvt_share`,
-`utilization`). Any other failure fails the target.
+measure (`scan_shift`, `reset_xcheck`, `occ_pulses`, `latency`,
+`reset_cases`, `clock_tree`, `slvt_share`, `utilization`). Each prints a
+line for each failure (`FAIL: ...` or `NAME FAIL ...`) and exits 1 on a
+missed target. `scripts/own_check.py` runs each one, and a miss passes
+only while the row of its key in `signoff/pending` names every failure
+line as an item in brackets, written as the check prints it with the
+worst figure that may stand. The target fails on a failure that no item
+names, a figure worse than its item, an item that no longer fails, a row
+whose check passes, a crash or any exit status but 0 and 1. `make
+own-check-test` runs the wrapper on stand-in checks.
 
 The flow's stages after placement are these:
 
