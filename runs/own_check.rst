@@ -58,3 +58,28 @@ row without items, exit 1 without a failure line, exit 2, a traceback, and
 a ``RESET CASES FAIL`` line with its own and with another count. All 14
 pass. With the wrapper's final test replaced by ``if False:`` (every
 listed key OPEN again), 6 of them fail.
+
+On the head's layout
+--------------------
+
+The clock check ran through the new wrapper on the final database of run
+``clean_r7`` (``runs/clean_r7.rst``), the head's flow, with its own OpenRCX
+extraction and 4 threads, from commit ``b0e79b1``. Every lclk figure and
+every TT and FF figure passed, and it ended::
+
+   FAIL: func SS: pclk insertion 383.4 ps over 350 ps
+   FAIL: capture SS: pclk insertion 383.4 ps over 350 ps
+   own_check: open: func SS: pclk insertion 383.4 ps over 350 ps
+   own_check: open: capture SS: pclk insertion 383.4 ps over 350 ps
+   own_check: OPEN clock_tree, 2 items listed in signoff/pending
+
+The same database and extraction with a skew limit of 40 ps, func at SS
+only, failed::
+
+   FAIL: func SS: lclk skew 41.6 ps over 40 ps
+   FAIL: func SS: pclk skew 48.1 ps over 40 ps
+   FAIL: func SS: pclk insertion 383.4 ps over 350 ps
+   own_check: not listed: func SS: lclk skew 41.6 ps over 40 ps
+   own_check: not listed: func SS: pclk skew 48.1 ps over 40 ps
+   own_check: listed but not failing: capture SS: pclk insertion 383.4 ps over 350 ps
+   own_check: FAIL clock_tree (2 failures not listed, 1 listed items not failing)

@@ -52,3 +52,4 @@ eco_access,clock-pin ECO on clean_r4's swapped database,+3.1,,-1.1,,0,,"8 thread
 cts11_eco,ECO stages on cts11's routed database,+4.3,,+1.3,0,0,,"route fix, swaps with the 2 ps hold margin, clock-pin and slew ECOs from a scratch copy of the flow, 7 threads; swaps: 6 for setup, 17 for hold, hold -6.2 to +1.4 ps at FF; clock-pin ECO moved 7 pins (worst 102.1 ps at TT), 6 nets routed with 0 violations, 0 pins over 60 ps, worst 57.503 ps, kept; slew ECO 2 cells, 6 nets, 0 violations, 21 slew pins to 0, kept; own clock check pclk at SS 340.7 to 405.0 ps (skew 64.3 ps), TT 56.1 ps, FF 52.8 ps"
 release_1_1,whole make signoff from a clean checkout,+5.7,0.0,+0.02,0,0,14244,"8 threads, commit 1047227 (the flow of clean_r3 with the DRT-1231 recovery and the new bench checks), empty HOME, 222 min 40 s beside clean_r6; every figure equals clean_r3's; SIGNOFF PASS, 28 passed (record included); mutants 29 of 30 and 19 of 20; own checks pass but clock_tree (pclk at SS 342.4 to 431.3 ps, skew 88.9 ps), which is pending; release 1.1"
 clean_r6,whole make signoff from a clean checkout,+4.3,0.0,+2.12,0,0,14289,"8 threads, commit e41bb8d (cts12 tree, 2 ps hold margin in the swaps), empty HOME, 207 min 33 s beside release_1_1; clock-pin ECO moved the latest sink to a nearer leaf; SIGNOFF FAIL, 27 passed, record failed on excepted_endpoints 23350 against 23110; own clock check pclk at SS 335.3 to 383.4 ps (skew 48.1 ps), TT 41.2 ps, FF 38.7 ps; power 114.1 mW; then --record on its build"
+clean_r7,whole make signoff from a clean checkout,+4.3,0.0,+2.12,0,0,14289,"8 threads, commit 2496ac8 (the flow of clean_r6), empty HOME, 202 min 10 s; SIGNOFF PASS with 28 checks and record; every figure of runs/signoff.csv and of the clock check equals clean_r6; own checks pass but clock_tree (pclk at SS 335.3 to 383.4 ps)"

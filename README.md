@@ -29,13 +29,13 @@ commit `1047227`. The release notes for the chip team are in
 The head of the branch carries a better `pclk` tree, in which each slot
 clock gate is cloned beside its flops (variant `cts12`,
 `runs/clock_trees.rst`), and a 2 ps hold margin in the swap stage. Its
-clean `make signoff` (run `clean_r6`, commit `e41bb8d`, beside the release
-run) passed every check but `record`, because the 120 gate copies add 240
-clock-gating endpoints to a count that must repeat exactly. It read `pclk`
-at SS from 335.3 to 383.4 ps (skew 48.1 ps) and hold +2.12 ps at FF.
-`runs/signoff.csv` now holds that run's figures, and one more clean `make
-signoff` of the head is what would sign that layout off; it has not been
-made.
+clean `make signoff` (run `clean_r7`, commit `2496ac8`, `runs/clean_r7.rst`)
+read `SIGNOFF PASS` with 28 checks, `record` included, and every figure
+equals that of the first clean run of this flow (`clean_r6`, commit
+`e41bb8d`), whose figures `runs/signoff.csv` holds. It reads `pclk` at SS
+from 335.3 to 383.4 ps (skew 48.1 ps) and hold +2.12 ps at FF. Its own
+checks pass but `clock_tree`, which is open for `pclk` insertion at SS
+alone. No release has been cut from it.
 
 Release 1.0 (tag `release-1.0`, run `release_1_0`, `runs/release.rst`) is
 superseded and must not be used. It read `SIGNOFF OPEN`, and its RTL has
@@ -51,7 +51,7 @@ integration notes for the chip team are in `doc/integration.rst`.
 
 ## Targets and results
 
-Figures are those of run `release_1_1` (release 1.1, one clean `make signoff` of commit `1047227`, `runs/release_1_1.rst`), which equal those of run `clean_r3`, unless the row says otherwise. Where the head's flow differs, its run `clean_r6` is given in brackets; those of release 1.0 are in `runs/release.rst`.
+Figures are those of run `release_1_1` (release 1.1, one clean `make signoff` of commit `1047227`, `runs/release_1_1.rst`), which equal those of run `clean_r3`, unless the row says otherwise. Where the head's flow differs, its runs `clean_r6` and `clean_r7` (equal figures) are given in brackets; those of release 1.0 are in `runs/release.rst`.
 
 | Target | Specification | Result | Run |
 |---|---|---|---|
@@ -163,25 +163,26 @@ one of commit `dc6d94b`, with the longer reset steps in the bench, took
 
 ## Sign-off and open items
 
-`make signoff` runs the whole chain on 8 threads. Run `release_1_1` took
-3 h 42 min 40 s and run `clean_r6` 3 h 27 min 33 s, side by side on the
-machine's 15 cores: 12 to 14 minutes to placement, 14 to 16 for the clock
-trees, 37 to 39 for global routing with its repair margins, 41 to 42 for
-detailed routing, 7 for the threshold-voltage swaps, 22 to 23 for the
-clock-pin ECO, 7 to 22 for the slew ECO and 6 for fill and GDS, then about
-25 for the hand-off views and the project's own checks and 33 for `signoff
-run`. Alone, run `clean_r3` took 3 h 10 min 30 s. The project's own
-checks (`make own-checks`) cover the targets that `signoff` does not
-measure (`scan_shift`, `reset_xcheck`, `occ_pulses`, `latency`,
-`reset_cases`, `clock_tree`, `slvt_share`, `utilization`). Each prints a
-line for each failure (`FAIL: ...` or `NAME FAIL ...`) and exits 1 on a
-missed target. `scripts/own_check.py` runs each one, and a miss passes
-only while the row of its key in `signoff/pending` names every failure
-line as an item in brackets, written as the check prints it with the
-worst figure that may stand. The target fails on a failure that no item
-names, a figure worse than its item, an item that no longer fails, a row
-whose check passes, a crash or any exit status but 0 and 1. `make
-own-check-test` runs the wrapper on stand-in checks.
+`make signoff` runs the whole chain on 8 threads. Run `clean_r7` took 3 h
+22 min 10 s, mostly alone. Runs `release_1_1` (3 h 42 min 40 s) and
+`clean_r6` (3 h 27 min 33 s), side by side on the machine's 15 cores, took
+12 to 14 minutes to placement, 14 to 16 for the clock trees, 37 to 39 for
+global routing with its repair margins, 41 to 42 for detailed routing, 7
+for the threshold-voltage swaps, 22 to 23 for the clock-pin ECO, 7 to 22
+for the slew ECO and 6 for fill and GDS, then about 25 for the hand-off
+views and the project's own checks and 33 for `signoff run`. Alone, run
+`clean_r3` took 3 h 10 min 30 s. The project's own checks (`make
+own-checks`) cover the targets that `signoff` does not measure
+(`scan_shift`, `reset_xcheck`, `occ_pulses`, `latency`, `reset_cases`,
+`clock_tree`, `slvt_share`, `utilization`). Each prints a line for each
+failure (`FAIL: ...` or `NAME FAIL ...`) and exits 1 on a missed target.
+`scripts/own_check.py` runs each one, and a miss passes only while the row
+of its key in `signoff/pending` names every failure line as an item in
+brackets, written as the check prints it with the worst figure that may
+stand. The target fails on a failure that no item names, a figure worse
+than its item, an item that no longer fails, a row whose check passes, a
+crash or any exit status but 0 and 1. `make own-check-test` runs the
+wrapper on stand-in checks.
 
 The flow's stages after placement are these:
 
@@ -252,19 +253,16 @@ Open items, each with its figure in `signoff/pending`:
   release layout insertion is 431.3 ps against 350 ps and skew 88.9 ps
   against 80 ps; its latest sink is a request-store flip-flop of slot 1
   whose gated subtree spends 46.5 ps on its branch and 97.8 ps on one leaf
-  stage. The head's tree (`cts12`, run `clean_r6`) meets skew (48.1 ps)
-  and reads 383.4 ps of insertion, where the latest path spends 85 ps on
-  unbuffered trunk from the OCC multiplexer to the tree's root and
-  32.8 ps on a builder delay buffer. Tree designs `cts4` to `cts13`
-  (`runs/clock_trees.rst`) each missed insertion; release 1.0 read 378.0
-  ps on the RTL before the reset fixes.
-- The head's flow is not signed off from a clean checkout: its run
-  `clean_r6` failed `record` alone, which `runs/signoff.csv` now answers,
-  and no clean run of the head has followed.
+  stage. The head's tree (`cts12`, runs `clean_r6` and `clean_r7`) meets
+  skew (48.1 ps) and reads 383.4 ps of insertion, where the latest path
+  spends 85 ps on unbuffered trunk from the OCC multiplexer to the tree's
+  root and 32.8 ps on a builder delay buffer. Tree designs `cts4` to
+  `cts13` (`runs/clock_trees.rst`) each missed insertion; release 1.0 read
+  378.0 ps on the RTL before the reset fixes.
 - Hold at FF is +0.02 ps in the release layout, which keeps no margin for
   a chip's flat timing ('signoff help closing' notes 4 to 6 ps worse hold
   flat). The head's swap stage keeps 2 ps where a swap reaches it (+2.12 ps
-  in `clean_r6`).
+  in `clean_r6` and `clean_r7`).
 - The bench of release 1.1 leaves two mutants alive (29 of 30, 19 of 20),
   which the bench at the head catches (`runs/bench_checks.rst`). The last
   step of `test=sweep` fails only when both halves of the beat FIFO's D3
@@ -291,7 +289,7 @@ The tag marks the commit of the run itself. The commits after it add the
 head's clock tree and hold margin (commit `e41bb8d`), the records of both
 runs, the release notes, the bench's newer checks and `runs/signoff.csv`
 with the figures of run `clean_r6`, so `make signoff` at the head builds
-the `cts12` layout, not the release.
+the `cts12` layout, not the release (run `clean_r7`).
 
 Release 1.0 rests on commit `5d913f2` and run `release_1_0`, one `make
 signoff` from a clean checkout. The clone began at commit `97a1d73` and
